@@ -1,0 +1,643 @@
+Instruction-footprint save/restore engine
+=========================================
+
+The engine records which code lines a core holds when a thread is descheduled,
+writes that footprint to memory as packed records, and replays it as line
+prefetches when the thread resumes. Each core has one engine. It is one flat
+block in ASAP7, clocked at 1.0 GHz, with ten single-port SRAM macros. Two
+revisions are built from one netlist: A0 on the base outline, and B0 with a
+strip of 5% of the width removed from the west edge.
+
+Port and register details are in the interface specification
+(doc/interface.rst). Chip-level rules are in the integration notes
+(doc/integration.rst).
+
+Normal operation
+----------------
+
+Save
+~~~~
+
+A save command opens both walk lanes. Lane 0 carries lines from the L2 tag
+walk and lane 1 lines from the L1I tag walk, each with the L2's 3-bit age
+(0 is the most recently used). Each lane ends with an end-of-walk transfer,
+which may carry a line or none. A lane that finds no line sends only the
+end-of-walk transfer.
+
+Every line is folded into the region table, which holds 1,024 entries in 256
+sets of four ways. An entry holds the region number, a recency stamp and a
+128-bit presence map. An L2 line sets map bit 2i and an L1I line sets bit 2i+1,
+where i is the line's index within its 4 KB region. The stamp is the smallest
+age of all lines merged into the entry.
+
+When both lanes have ended and no update is pending or in flight, the
+unloader reads each set in turn, sorts its valid entries into classes by
+stamp, and clears the set. The packer collects entries into one 512-bit
+record per class, three entries to a record. Full records go to the write
+buffer and out over the memory link. After the last set, each class's partial
+record is written, then the descriptor. The save completes when the memory
+side has acknowledged every write, the descriptor's included.
+
+Resume
+~~~~~~
+
+A resume command names a save area. The engine requests the descriptor and,
+right behind it, the first records of every class. Responses return in request
+order, so the descriptor arrives first, and a record beyond its class's count
+is dropped on arrival. Further records are requested in the order in which
+they are expanded, hottest class first. The expander takes each record's
+entries in order and turns every set map bit into a prefetch, two per cycle,
+toward the L1I when the line's L1I bit is set and toward the L2 otherwise.
+The pacer limits the prefetch rate to a token budget. The resume completes
+when the last prefetch has been granted.
+
+Data formats
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - bits
+     - layout
+   * - line address
+     - 46
+     - physical address bits 51:6
+   * - region number
+     - 40
+     - line address bits 45:6 (physical bits 51:12)
+   * - line index
+     - 6
+     - line address bits 5:0
+   * - set index
+     - 8
+     - region number bits 7:0
+   * - tag
+     - 32
+     - region number bits 39:8
+   * - tag word (tag macro)
+     - 64
+     - [31:0] tag, [34:32] stamp, [35] valid, [63:36] zero
+   * - map word (map macro)
+     - 128
+     - bit 2i L2 presence of line i, bit 2i+1 L1I presence
+   * - entry
+     - 168
+     - [39:0] region number, [167:40] map
+   * - record
+     - 512
+     - [2:0] class, [4:3] entry count (1 to 3), [7:5] zero, entry k at
+       [8+168k +: 168], unused entries zero
+   * - descriptor
+     - 512
+     - [2:0] = 7, [7:3] zero, record count of class c at [16+16c +: 16],
+       other bits zero
+
+A record crosses the link as two 256-bit beats, bits 255:0 first.
+
+Save area
+~~~~~~~~~
+
+The save area starts at the 64-byte line address given with the command.
+Record addresses are in 64-byte units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - content
+     - line address
+   * - descriptor
+     - base
+   * - record k of class c
+     - base + 1 + 342c + k
+
+The stride of 342 records holds the largest possible stream (1,024 entries in
+one class need 342 records), so every stream's address is known before the
+descriptor is read. A save area spans 1 + 342 x NUM_CLASSES lines.
+
+Recency classes
+---------------
+
+NUM_CLASSES (2 to 6, 4 in this build) sets the number of classes. Class 0 is
+the hottest. The CLASS_BOUND register holds a 3-bit bound for each class. An
+entry goes to the lowest class c whose bound is at least the entry's stamp, and
+to the last class when no bound is. The reset bounds spread the eight stamp
+values evenly: class c holds stamps up to 8(c+1)/NUM_CLASSES - 1.
+
+Region table
+------------
+
+Macros and schedule
+~~~~~~~~~~~~~~~~~~~
+
+Each way has one 256x64 tag macro and one 256x128 map macro, both single-port.
+An update reads all eight macros at its set, compares the four tags, merges
+the new lines into the hit way's map, or into an empty map for a miss, and
+writes the tag and map of that one way.
+
+The table runs a four-cycle schedule from a phase counter that starts at 0
+after reset. Phases 0 and 1 are read slots, and phases 2 and 3 are write slots.
+An update read in phase 0 compares in phase 1 and writes in phase 2. One read
+in phase 1 compares in phase 2 and writes in phase 3. Every update therefore
+reads in cycle R, compares in R+1 and writes in R+2, and its write takes
+effect at the clock edge that ends cycle R+2. Two updates complete every four
+cycles, which is one region update every two cycles.
+
+Compare stage
+~~~~~~~~~~~~~
+
+In the compare cycle the four tag words are checked against the update's tag.
+A valid way with an equal tag is a hit. On a miss the victim is the lowest
+invalid way, or, in a full set, the way with the largest stamp (the least
+recent), the lowest such way on a tie. The victim's previous entry is lost and
+counted as an eviction. The hit or victim way, the way's map (for a hit) and
+the old stamp are registered for the write cycle.
+
+Same-set bypass
+~~~~~~~~~~~~~~~
+
+An update read in phase 1 reads its set before the update of phase 0 has
+written. When both are in one set, the later update's compare takes the
+earlier update's written tag word (tag, valid and stamp) in place of the
+macro's output for that way. Later updates read after the write and need no
+bypass. Two updates in flight never hold one region, because a line of a
+region that is being updated merges into that update (below).
+
+Merging
+~~~~~~~
+
+Lines of one region merge before the write:
+
+- A line whose region equals a pending update's merges into that update.
+- A line whose region equals an update in flight merges into it up to and
+  including its write cycle. The write data is the registered map ORed with the
+  bits of every line that merges in that cycle.
+- Both lanes of one cycle with the same region make one update.
+
+A line whose region has already been written starts a new update, which then
+hits the entry.
+
+Walk-to-table bound and intake ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line accepted at the clock edge that starts cycle a is in the intake
+register during cycle a. A new region starts a pending update at the edge
+that ends cycle a, and can be read from cycle a+1 on. Its write takes effect
+at the edge ending cycle R+2, so the 6-cycle bound (written by the edge that
+ends cycle a+5, at most six edges after the accepting one) holds when the
+read cycle R lies in a+1 to a+3.
+
+The window a+1 to a+3 holds two read slots when cycle a+1 is in phase 0 or 3,
+and one otherwise:
+
+.. list-table:: Read slots for a line in the intake register in cycle a
+   :header-rows: 1
+
+   * - phase of a
+     - phases of a+1, a+2, a+3
+     - read slots in window
+     - new regions accepted at once
+   * - 3
+     - 0, 1, 2
+     - a+1, a+2
+     - 2
+   * - 0
+     - 1, 2, 3
+     - a+1
+     - 1
+   * - 1
+     - 2, 3, 0
+     - a+3
+     - 1
+   * - 2
+     - 3, 0, 1
+     - a+2, a+3
+     - 2
+
+Pending updates are read oldest first. Ready for the lines that will be in
+the intake register in cycle a is computed in cycle a-1 as the number of free
+read slots in the window of cycle a, after the slots that older pending updates
+will still need:
+
+   free(a) = slots(a) - waiting(a)
+
+where waiting(a) counts the updates that will still be waiting for a read at
+the end of cycle a: those pending at the start of cycle a-1, plus the new
+regions of the lines in the intake register in cycle a-1, less the reads in
+cycles a-1 and a. Both lanes are ready when free(a) is at least 2. When it is
+1, one lane is ready, lane 0 and lane 1 taking turns. When it is 0 or less,
+neither is. Ready therefore never assumes that a line will merge, and every
+accepted line meets the bound.
+
+Three new regions in two cycles (O in the intake register in cycle a-1, P and
+Q in cycle a) work out as follows. O's window is a to a+2 and P's and Q's is
+a+1 to a+3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase of a
+     - O read in
+     - slots left for P and Q
+     - lanes ready in cycle a-1
+   * - 0
+     - a
+     - a+1
+     - 1
+   * - 1
+     - a
+     - a+3
+     - 1
+   * - 2
+     - a+2
+     - a+3
+     - 1
+   * - 3
+     - a+1
+     - a+2
+     - 1
+
+In every phase only one of P and Q is accepted, and the other waits one or
+more cycles. The testbench drives this case at every phase, and an assertion
+in the table checks the bound on every accepted line.
+
+Throughput is two lines per cycle while lines merge into pending updates or
+updates in flight, and two new regions every four cycles otherwise.
+
+Table clear
+~~~~~~~~~~~
+
+The macros are not reset and power up with random contents. After rst_n
+ends, the control writes a zero tag word into every set of all four tag
+macros, one set per cycle, 256 cycles in all. Map macros are not cleared,
+because a new entry writes its whole map. cmd_ready stays low until the
+clear has finished. A reset in the middle of a save therefore leaves no entry
+of the old footprint.
+
+Unload and packing
+------------------
+
+The unloader runs once per save, after both lanes have ended and the table has
+drained. For each set in turn it reads all eight macros, classifies the valid
+entries, hands them to the packer one per cycle, and writes zero tag words to
+the set. A set thus takes one read cycle, one clear cycle and one cycle per
+valid entry, overlapped where the entries allow.
+
+The packer holds one 512-bit record buffer in flops for each class, each
+behind its own clock gate. An entry fills the next slot of its class's
+buffer. A third entry completes the record, which is copied into the write
+buffer as two rows. At the end of the scan every class whose buffer holds one
+or two entries writes that partial record with its entry count, and then the
+descriptor is written with the record count of every class, partial records
+included. A class without entries has no records and a count of zero.
+
+Write buffer
+~~~~~~~~~~~~
+
+The write buffer is a 64x256 single-port macro used as a FIFO of 32 records.
+The packer writes rows and the link side reads them, one access per cycle.
+When both want the port in one cycle, they take turns. The packer waits when
+the buffer is full.
+
+Memory link
+-----------
+
+The link has a request channel and a response channel, each with valid and
+ready, and 256-bit data. A write request is two beats with the same address,
+mem_req_last on the second. A read request is one beat with mem_req_last set.
+For each read the memory side returns two data beats (mem_rsp_last on the
+second), and for each write one acknowledgement beat (mem_rsp_write set),
+sent when the write is visible to every core. All responses return in request
+order.
+
+On a save, record k of class c goes to line base + 1 + 342c + k, the
+descriptor to base. The engine keeps a count of writes without an
+acknowledgement, and the save completes when it reaches zero after the
+descriptor's write.
+
+On a resume the engine first requests the descriptor, then records 0 to S-1
+of every class in class order, where S = floor(32 / NUM_CLASSES) (8 in this
+build). After that it requests the remaining records in expansion order, class
+0 first. A record request for class c is issued when class c has room in the
+read buffer for every record of c already requested but not yet consumed, or
+when c is the class being expanded and fewer than 64 records are outstanding
+in all. Responses for a class whose part of the read buffer is full are held
+back by mem_rsp_ready. Records requested beyond a class's count (in the first
+round, before the descriptor is known) are dropped on arrival. No request
+beyond a count is issued once the descriptor has arrived.
+
+Deadlock cannot arise from holding responses back, because after the first
+round records are requested in the order in which they are consumed, and the
+first round fits the read buffer.
+
+Read buffer
+~~~~~~~~~~~
+
+The read buffer is a 64x256 single-port macro split into NUM_CLASSES rings
+of S records, one per class. A response is written to its class's ring. The
+expander reads the ring of the hottest class that still has records to
+expand. When that ring is empty and the expander waits, an arriving record of
+that class is passed straight to the expander and is not written. Reads for
+the expander take the port first, and a response beat that finds the port
+busy is held back for that cycle.
+
+Expander and prefetch port
+--------------------------
+
+The expander holds the record being expanded and the next one staged, and
+keeps two entries open: the current one and the next. In each cycle it takes
+up to two lines, lowest line index first, from the current entry, and takes
+the second from the next entry when the current one has only one line left.
+An entry count below three ends a record early. Lines cross entry and record
+boundaries without an idle cycle.
+
+The prefetch port has two lanes, each with an output register and a queue of
+two staged requests. A lane's request stays on the port until its grant is
+seen. The grant arrives late in the cycle, so each lane's next request is
+already in a register, and the grant only selects what each register loads.
+The expander offers two lines when both lanes have a free staged place, one
+line when one lane has, and fills lane 0 first. Requests on the two lanes are
+independent: one lane may be granted while the other waits, and the order of
+lines across lanes is free.
+
+Pacer
+-----
+
+The pacer holds a token count. Every cycle it adds the configured rate (in
+sixteenths of a token) up to the configured burst, and every prefetch that
+the expander issues spends one token. A prefetch waits while fewer tokens than
+lines are available. The rate is halved while the fill-queue level reported on
+pace_fq_level is above its threshold, and halved again while the return
+latency on pace_latency is above its threshold. Both inputs count whole
+controller cycles, which are core cycles. With pacing disabled, the expander
+is not limited.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - save
+     - resume
+     - abort
+   * - idle
+     - starts
+     - starts
+     - completes at once
+   * - saving
+     - not accepted
+     - not accepted
+     - not accepted
+   * - resuming
+     - cancels, then starts
+     - cancels, then starts
+     - cancels
+
+cmd_ready is low during the table clear and during a save. A cancel stops new
+reads and prefetches at once, leaves any request already on the prefetch port
+there until it is granted, drops the staged ones, and drops every response of
+the cancelled resume as it arrives. A save that follows a cancel opens the
+walk lanes at once, and its first write waits until the cancelled resume's
+responses have all arrived. A resume that follows a cancel issues its first
+request at once, and the responses of the cancelled one are told apart by
+count. cmd_done pulses when a command completes, with its operation and
+whether it ended a resume by cancelling it.
+
+Restore time
+------------
+
+With the pacer disabled and a memory latency of L cycles, a footprint whose
+class c has N(c) lines in R(c) records is restored within about
+
+   T = L + 4 + sum over c of max(ceil(N(c)/2), 2R(c)) + 30
+
+cycles of the command. The 4 covers the descriptor's and first record's beats
+and the 30 the register stages from the link to the prefetch port. The terms
+come from the following points:
+
+- The descriptor and the first records of every class are requested together,
+  so no class, empty or not, waits for a second round trip.
+- The expander pairs lines across entries and records, so an entry with an odd
+  number of lines leaves no lane idle.
+- Each record is two beats on the link. A class of one-line regions supplies
+  three lines per record, so its records, not its lines, set its time.
+- Up to 64 records are in flight for the class being expanded, which covers a
+  round trip of 100 cycles at two beats per record.
+- Colder records of the first round wait in their rings, so the hottest class
+  is expanded first and its second round of records is already requested.
+
+For the workload of 16,384 lines in 1,024 regions at L = 100 every class is
+bound by its lines, which gives about 8,330 cycles, within the required 8,400.
+A footprint of 780 one-line regions in class 0 and 244 regions of 52 or 64
+lines in class 1 (16,384 lines) needs 520 cycles for class 0 and 7,802 for
+class 1, about 8,460 cycles in all. The 8,400 bound is therefore held for the
+workload and for footprints whose classes are bound by their lines, not for
+every distribution.
+
+Resets
+------
+
+Both resets are asynchronous and active low at their ports and enter their
+domains through two-flop synchronizers. All other flops reset synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does
+   * - rst_n
+     - 4 clk cycles
+     - resets every clk-domain register, the configuration and counters
+       included, and the memory side of the link. The engine then clears the
+       tag macros (256 cycles) before cmd_ready rises. Walk, link and command
+       ports accept nothing during reset and the clear, and the AXI4-Lite
+       slave accepts no new address while the clk domain is in reset.
+   * - aresetn
+     - 4 aclk cycles
+     - resets the AXI4-Lite slave. An access already passed to the clk domain
+       completes there and its response is dropped. The clk domain is not
+       otherwise affected.
+
+A port accepts its first transfer in the first cycle after its reset has
+ended, except that cmd_ready rises only after the table clear.
+
+Clocks and test
+---------------
+
+clk is 1.0 GHz. aclk is 500 MHz, divided from clk in the chip, with rising
+edges that coincide with clk's at the ports, so paths between the two are
+timed as synchronous. The AXI4-Lite request crosses to the clk domain as a
+request and acknowledge pair held in registers. Full scan replaces every flop
+after synthesis, with eight chains: chains 0 to 6 hold clk-domain flops and
+chain 7 the aclk-domain flops. test_mode opens every clock gate.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ifr_intake
+     - walk port registers and lane ready
+   * - ifr_coalesce
+     - merge of lines into pending updates, read-slot accounting
+   * - ifr_table
+     - update pipeline, bypass, clear and unload access to the macros
+   * - ifr_table_way
+     - one way's tag and map macros, tag compare and map merge
+   * - ifr_unload
+     - set scan, classification and clearing
+   * - ifr_pack
+     - record buffers, partial records and the descriptor
+   * - ifr_wbuf, ifr_rbuf
+     - write buffer FIFO, read buffer rings and pass-through
+   * - ifr_mem_if
+     - link requests, addresses, acknowledgements and response routing
+   * - ifr_expand
+     - records to line prefetches
+   * - ifr_pf_port
+     - prefetch port registers and late-grant select
+   * - ifr_pacer
+     - token budget and trims
+   * - ifr_ctrl
+     - command port and sequencing
+   * - ifr_axil, ifr_csr
+     - AXI4-Lite slave (aclk) and registers and counters (clk)
+   * - ifr_sram_256x64, ifr_sram_256x128, ifr_sram_64x256,
+       ifr_clock_gate, ifr_sync
+     - wrappers for macros, clock gates and synchronizers
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+All signals are in the clk domain unless stated. A pulse lasts one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - walk_open
+     - ctrl
+     - intake
+     - lanes may accept transfers (a save is running)
+   * - walk_done
+     - intake
+     - ctrl
+     - both lanes have taken their end-of-walk transfer (level, cleared by
+       save_start)
+   * - table_idle
+     - table
+     - ctrl
+     - no update pending or in flight, and no line in the intake register
+   * - clear_start, clear_busy
+     - ctrl, table
+     - table, ctrl
+     - start of the 256-cycle tag clear, and its progress
+   * - unload_start, unload_done
+     - ctrl, unload
+     - unload, ctrl
+     - start of the scan (pulse), and its end once the last entry is
+       accepted by the packer (pulse)
+   * - ent_valid, ent_ready, ent_class[2:0], ent_region[39:0],
+       ent_map[127:0]
+     - unload
+     - pack
+     - entry stream
+   * - save_start, save_base[45:0]
+     - ctrl
+     - pack, mem_if
+     - a save begins (pulse), and its save area
+   * - flush_start
+     - ctrl
+     - pack
+     - write partial records and the descriptor (pulse)
+   * - save_done
+     - mem_if
+     - ctrl
+     - the descriptor's write is acknowledged and nothing is outstanding
+       (pulse)
+   * - resume_start, resume_base[45:0]
+     - ctrl
+     - mem_if, rbuf, expand
+     - a resume begins (pulse), and its save area
+   * - cancel
+     - ctrl
+     - mem_if, rbuf, expand, pf_port
+     - the running resume is cancelled (pulse)
+   * - rd_idle
+     - mem_if
+     - ctrl
+     - no read response outstanding, none to be dropped
+   * - rec_valid, rec_ready, rec_last, rec_data[255:0]
+     - rbuf
+     - expand
+     - record beats in expansion order
+   * - resume_fed
+     - mem_if
+     - ctrl, expand
+     - every record of the resume has been passed to the expander (level)
+   * - expand_idle
+     - expand
+     - ctrl
+     - no record or line held in the expander
+   * - pf_idle
+     - pf_port
+     - ctrl
+     - no request staged or on the port
+   * - lines_q[1:0] and the other count pulses
+     - units
+     - csr
+     - counter increments
+
+The test inputs (test_mode to every clock gate) and the configuration fields
+of the registers (doc/interface.rst) are further inputs.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from north to south and west to east.
+
+- The west strip of width W/20 holds standard cells only, and no pin but the
+  west edge's.
+- The AXI4-Lite slave, the registers, counters and reset synchronizers lie
+  next to the west edge.
+- The table has four way columns, each a tag macro above its map macro, 126
+  um tall. The columns are mirrored in pairs so that every macro's pin edge
+  faces a spine of logic: way 0 (MY), spine A, way 1 (R0), way 2 (MY), spine B,
+  way 3 (R0). Each spine holds its two ways' compare and merge logic. Only the
+  hit and victim selects and the unloader's selected map cross between spines.
+- The intake band runs above the columns, under the walk_ pins.
+- The write and read buffers sit at the north edge under the mem_ pins, with
+  the unloader and packer below the write buffer, and the expander, pacer and
+  prefetch port registers to the east under the pf_ pins.
+- cmd_, clk, rst_n and the test pins are on the south edge, east of the strip.
+
+Sizes
+~~~~~
+
+The macros take 11,539 um2 (four 16.72 x 42.0, four 16.72 x 84.0 and two
+33.25 x 46.8). The width W is a multiple of 8.64 um, so that the strip W/20 is
+a whole number of 0.054 um sites and 0.048 um M5 tracks, and the height W/1.6
+falls on the row grid. The first outline is 259.2 x 162.0 um (41,990 um2).
+Utilization counts standard cells, taps and macros over the core. A0 is sized
+to 50% at RTL freeze on the placed, scan-inserted netlist, and held to 53.2%
+(0.95 x 56%) after the tree and repair, so that B0, with 95% of A0's core,
+stays at or below 56%. B0's outline is A0's less the strip, 1.52:1.
+
+Power
+~~~~~
+
+M1 and M2 rails, M5 straps over the macros' M4 supply pins, M6 straps across
+the whole core and over the macros, sparse M5 straps over standard cells, M7
+straps and an M8 and M9 mesh. The block's supply pins are the M9 straps.
+Signals use M1 to M7. A 126 um macro column fed on M5 only at its ends would
+drop about 27%, so the M6 straps over the columns are required. Static drop
+is at most 3% on each rail.
