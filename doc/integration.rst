@@ -1,0 +1,78 @@
+Integration notes
+=================
+
+These notes are for the chip team that places ifr_engine beside the front end.
+The ports and their rules are in the interface specification
+(doc/interface.rst).
+
+Clocks
+------
+
+- clk is the core clock at 1.0 GHz and enters on the south edge.
+- aclk is the AXI4-Lite clock at 500 MHz. The chip divides it from clk, and
+  its rising edges coincide with clk's at the ports. It enters on the west
+  edge.
+- Paths between clk and aclk are timed as synchronous inside the block. The
+  skew between the clk and aclk ports must not exceed 20 ps in either
+  direction, at every corner. The block's constraints add these 20 ps to the
+  setup and hold uncertainty of every path between the two clocks, so a chip
+  that keeps within it needs no further check of these internal paths.
+- Port budgets count from the mean clock arrival at the block's registers.
+  Registers on port paths are clocked within 30 ps of that mean.
+
+Resets
+------
+
+- rst_n and aresetn are active low and asynchronous at the ports. Each enters
+  its domain through a two-flop synchronizer.
+- rst_n must be low for at least 4 clk cycles, and aresetn for at least 4 aclk
+  cycles.
+- rst_n must also reset the memory side of the link, which is in the clk
+  domain. No response to a request made before rst_n may arrive after it.
+- After rst_n the engine clears its table for 256 cycles, and cmd_ready rises
+  only then.
+
+Memory link
+-----------
+
+- Responses return in request order.
+- A write is acknowledged only once it is visible to every core. A thread
+  whose save has completed may resume on another core at once.
+- The engine holds back read responses with mem_rsp_ready when a read-buffer
+  ring is full. Up to 64 records can be outstanding, so the memory side must
+  be able to hold that many responses or stall requests with mem_req_ready.
+- A save area takes 1 + 342 x NUM_CLASSES lines of 64 bytes (1,369 lines, or
+  87,616 bytes, at four classes).
+
+Placement and pins
+------------------
+
+- A0 is the base revision. B0 is the same netlist on an outline whose west 5%
+  of the width has been removed for the branch predictor.
+- B0 has a frame of its own, with the origin at its west edge. In the chip it
+  is placed W/20 east of A0's origin (12.96 um for the 259.2 um outline).
+- Every north, south and east pin of B0 is at A0's chip coordinates. West
+  pins keep their y coordinates and order on the new edge.
+- North and south pins are on M5, east and west pins on M4.
+- The walk_, mem_ and pace_ pins are on the north edge, pf_ on the east edge,
+  cmd_, clk, rst_n and test pins on the south edge, s_axi_, aclk and aresetn
+  on the west edge.
+
+Power
+-----
+
+- The supply pins VDD and VSS are the block's M9 straps. Signals use M1 to
+  M7 only, and M8 and M9 carry power.
+- The static drop inside the block is held to 3% of the supply on each rail.
+  The chip grid's own drop adds to it, so the chip's share must be budgeted
+  separately.
+- The SRAMs are counted at 2.5 mW for each 256x64 macro and 4 mW for each
+  256x128 or 64x256 macro at full rate.
+
+Test
+----
+
+- Full scan with eight chains, scan_in[7:0] and scan_out[7:0]. Chain 7 holds
+  the aclk-domain flops, the others the clk-domain flops.
+- In shift mode scan_en and test_mode are 1 and both clocks run at 100 MHz.
+  test_mode opens every clock gate. In functional use both are 0.
