@@ -1,0 +1,19 @@
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# SYNTHESIS
+# The run record makes the exit code tell how the run ended, so a run that stopped early fails the target.
+define synthesize
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl \
+	    $(SYNTH_DIR) $(NUM_CLASSES) $(THREADS) $(SYNTH_SDC) $(RTL_FILES) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+endef
+
+# SIMULATION
+# One run of a bench: top, sources, plusargs. Kit cells instantiated in the RTL come from CELL_MODELS.
+simulate = $(SIM) sim --top $(1) $(addprefix -v ,$(CELL_MODELS)) $(2) $(3)
