@@ -1,0 +1,59 @@
+set_units -time ps -capacitance fF
+
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name aclk -period 10000 [get_ports aclk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# The integration notes allow up to 20 ps of skew between the clk and aclk ports, so paths between the two clocks carry it on top of the usual uncertainty.
+set_clock_uncertainty -setup 50 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -setup 50 -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold 28 -from [get_clocks aclk] -to [get_clocks clk]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so their delays carry 10%.
+set macro_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -early -cell_delay 0.90 $macro_cells
+set_timing_derate -late -cell_delay 1.10 $macro_cells
+
+# TEST MODE
+# Shift holds the scan enable high and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set axi [at_mean_arrival aclk]
+
+# CORE PORTS
+set core_in [get_ports -filter "direction == input" {walk_* mem_* pace_* pf_* cmd_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_out [get_ports -filter "direction == output" {walk_* mem_* pf_* cmd_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 3000 $core_in
+set_input_delay {*}$core -min 0 $core_in
+set_output_delay {*}$core -max 3000 $core_out
+set_output_delay {*}$core -min 0 $core_out
+
+# AXI4-LITE AND ITS CHAIN
+set axi_in [get_ports -filter "direction == input" {s_axi_* scan_in[7]}]
+set axi_out [get_ports -filter "direction == output" {s_axi_* scan_out[7]}]
+set_input_delay {*}$axi -max 3000 $axi_in
+set_input_delay {*}$axi -min 0 $axi_in
+set_output_delay {*}$axi -max 3000 $axi_out
+set_output_delay {*}$axi -min 0 $axi_out
+
+# RESETS
+# Both resets are asynchronous at their ports and feed only the first stage of their synchronizers. The wire from each pin to that stage is bounded by 1 ns, one functional core cycle, and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
+set_false_path -hold -from [get_ports {rst_n aresetn}]

@@ -1,0 +1,56 @@
+include = "signoff/ifr_b0.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/synth/ifr_engine.v"
+def = "build/ifr_b0/final.def"
+gds = "build/ifr_b0/final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "AXI4-Lite accesses are whole words, and the slave ignores address bits 1:0"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# RESETS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken into its domain by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "in shift the synchronizers' first stages load scan data, and the reset pins reach only their unused data inputs"
