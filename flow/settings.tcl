@@ -1,0 +1,176 @@
+# SESSION
+# Four threads a session, so that both revisions can run side by side.
+set_thread_count 4
+
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L SL}
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# DESIGN
+set top_module ifr_engine
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/ifr_engine.v"}]
+set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/flow.sdc"}]
+set results_dir $::env(RESULTS)
+set revision $::env(REVISION)
+if {$revision ni {A0 B0}} {
+  error "REVISION must be A0 or B0, not $revision"
+}
+
+# OUTLINE
+# The A0 frame is the chip frame. B0 gives up the west strip and takes its
+# origin at its own west edge, so a chip x is a B0 x plus the strip.
+set outline_width 259.2
+set outline_height [expr {$outline_width / 1.6}]
+set strip_width [expr {$outline_width / 20.0}]
+set frame_shift [expr {$revision eq "B0" ? $strip_width : 0.0}]
+set die_width [expr {$outline_width - $frame_shift}]
+set die_height $outline_height
+set site_width 0.054
+set row_height 0.27
+# The core keeps the grid off the die edges, where its shapes would become
+# supply pins. Its north edge lies on both the row and the M4 track grid
+# (2.16 um), so that the buffers flush with it keep their pins on tracks.
+set core_side 0.108
+set core_bottom $row_height
+set core_top [expr {$die_height - 2.16}]
+
+# MACRO PLACEMENT (chip frame, um)
+set macro_halo 1.08
+set macro_grid_halo 0.54
+set west_logic_width 17.28            ;# AXI4-Lite, registers, reset synchronizers
+set spine_width 16.2                  ;# slices of two ways
+set link_channel_width 32.4           ;# mem_req_ pins, unloader and packing buffers
+set edge_clearance 14.0               ;# rows narrower than this beside a macro get no taps
+
+# PINS
+set pin_length 0.24
+set pin_width 0.024
+set pin_corner_margin 1.08
+set pin_pitch_tracks 2
+set pin_strap_clearance 0.1
+
+# POWER GRID
+set supply_pin_layer M9
+set cell_strap_pitch 12.96            ;# vertical pitches divide the strip, so B0 keeps A0's chip x
+set m5_cell_strap {width 0.12 offset 3.24}
+set m5_macro_strap {width 0.12 pitch 4.32 offset 2.3}
+set m6_strap {width 0.288 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 offset 1.62}
+set m8_strap {width 1.6 pitch 10.8 offset 2.7}
+set m9_strap {width 1.6 offset 4.86}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# ROUTING
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set top_signal_layer M7
+set routing_adjustment 0.25
+
+# PLACEMENT
+set place_density 0.60
+
+# SCAN
+set scan_chains 8
+set aclk_chain 7
+set scan_flop_pattern {^SDFHx[0-9]+_ASAP7_75t_(R|L|SL)$}
+set plain_flop_pattern {^DFFHQNx([0-9]+)_ASAP7_75t_(R|L|SL)$}
+set sync_first_stage_pattern {(^|[./])stage1([$\[_]|$)}
+
+proc read_libraries {} {
+  global platform_dir tech_lef vt_tags macro_masters
+  read_lef $tech_lef
+  foreach vt $vt_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+  foreach vt $vt_tags {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*] 0]
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty $platform_dir/lib/NLDM/$master.lib
+  }
+  source $platform_dir/liberty_suppressions.tcl
+}
+
+# Macros are found by master, ways by the index in their hierarchical name and
+# the two buffers by their role in it.
+proc find_macros {block} {
+  set tags {}
+  set maps {}
+  set buffers {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    switch $master {
+      fakeram_256x64 -
+      fakeram_256x128 {
+        if {![regexp {way[^0-9./]{0,3}([0-9]+)} $name -> way]} {
+          error "no way index in macro $name"
+        }
+        set role [expr {$master eq "fakeram_256x64" ? "tags" : "maps"}]
+        if {[dict exists [set $role] $way]} {
+          error "way $way has two $master macros"
+        }
+        dict set $role $way $inst
+      }
+      fakeram7_64x256 {
+        if {[regexp {wbuf|write|wr_buf} $name]} {
+          set role write
+        } elseif {[regexp {rbuf|read|rd_buf} $name]} {
+          set role read
+        } else {
+          error "cannot tell the buffer role of $name"
+        }
+        if {[dict exists $buffers $role]} {
+          error "two $role buffers"
+        }
+        dict set buffers $role $inst
+      }
+    }
+  }
+  foreach way {0 1 2 3} {
+    foreach role {tags maps} {
+      if {![dict exists [set $role] $way]} {
+        error "way $way has no macro in $role"
+      }
+    }
+  }
+  foreach role {write read} {
+    if {![dict exists $buffers $role]} {
+      error "no $role buffer macro"
+    }
+  }
+  return [dict create tags $tags maps $maps buffers $buffers]
+}
+
+proc open_stage {odb} {
+  global flow_sdc platform_dir dont_use_cells signal_layers clock_layers
+  read_libraries
+  read_db $odb
+  set ::sdc_messages ""
+  if {[file exists $flow_sdc]} {
+    with_output_to_variable ::sdc_messages {read_sdc $flow_sdc}
+    puts -nonewline $::sdc_messages
+  } else {
+    puts "no constraints at $flow_sdc, so timing is not set up"
+  }
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+proc save_stage {name} {
+  global results_dir
+  write_db $results_dir/$name.odb
+  write_def $results_dir/$name.def
+}

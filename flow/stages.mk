@@ -1,0 +1,72 @@
+# LAYOUT THROUGH GLOBAL PLACEMENT
+# PNR comes from tools/tools.mk. Each stage reads the database of the one
+# before it and writes its own database and DEF into build/ifr_<revision>.
+
+FLOW_NETLIST ?= $(or $(NETLIST),build/synth/ifr_engine.v)
+FLOW_SDC ?= constraints/flow.sdc
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+FLOW_REVISIONS := a0 b0
+flow_script_1_floorplan := flow/floorplan.tcl
+flow_script_2_pdn := flow/pdn.tcl
+flow_script_3_scan_swap := flow/scan_swap.tcl
+flow_script_4_place := flow/place.tcl
+flow_script_5_stitch := flow/stitch.tcl
+
+FLOW_BUILD ?= $(or $(BUILD),build)
+flow_dir = $(FLOW_BUILD)/ifr_$(1)
+flow_env = REVISION=$(call flow_upper,$(1)) RESULTS=$(call flow_dir,$(1)) \
+  NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
+flow_upper = $(subst a,A,$(subst b,B,$(1)))
+
+# placed DEF of each revision, for the early sign-off run
+PLACED_DEF_a0 := $(call flow_dir,a0)/5_stitch.def
+PLACED_DEF_b0 := $(call flow_dir,b0)/5_stitch.def
+EARLY_A0 := $(PLACED_DEF_a0)
+EARLY_B0 := $(PLACED_DEF_b0)
+
+# STAGES
+define flow_stage
+$(call flow_dir,$(1))/$(2).odb: $(3) $$(flow_script_$(2)) flow/settings.tcl
+	@mkdir -p $(call flow_dir,$(1))
+	$(call flow_env,$(1)) $$(PNR) -exit -no_init -log $(call flow_dir,$(1))/$(2).log $$(flow_script_$(2))
+endef
+
+define flow_revision
+$(eval $(call flow_stage,$(1),1_floorplan,$(FLOW_NETLIST)))
+$(eval $(call flow_stage,$(1),2_pdn,$(call flow_dir,$(1))/1_floorplan.odb))
+$(eval $(call flow_stage,$(1),3_scan_swap,$(call flow_dir,$(1))/2_pdn.odb))
+$(eval $(call flow_stage,$(1),4_place,$(call flow_dir,$(1))/3_scan_swap.odb $(wildcard $(FLOW_SDC))))
+$(eval $(call flow_stage,$(1),5_stitch,$(call flow_dir,$(1))/4_place.odb $(wildcard $(FLOW_SDC))))
+
+$(call flow_dir,$(1))/5_stitch.def: $(call flow_dir,$(1))/5_stitch.odb
+
+.PHONY: place-$(1) fp-check-$(1) congestion-$(1) layout-image-$(1)
+place-$(1): $(call flow_dir,$(1))/5_stitch.odb
+
+fp-check-$(1): $(call flow_dir,$(1))/5_stitch.odb
+	$(call flow_env,$(1)) $$(PNR) -exit -no_init -log $(call flow_dir,$(1))/fp_check.log scripts/fp_check.tcl
+
+congestion-$(1): $(call flow_dir,$(1))/5_stitch.odb
+	$(call flow_env,$(1)) $$(PNR) -exit -no_init -log $(call flow_dir,$(1))/congestion.log scripts/congestion.tcl
+	$(PYTHON) scripts/congestion.py $(call flow_dir,$(1))/congestion
+
+layout-image-$(1): $(call flow_dir,$(1))/5_stitch.def
+	QT_QPA_PLATFORM=offscreen DEF=$(call flow_dir,$(1))/5_stitch.def IMAGE=$(call flow_dir,$(1))/layout.png \
+	  $(call flow_env,$(1)) $(OPENROAD) -exit -no_init -no_splash flow/image.tcl
+endef
+
+$(foreach revision,$(FLOW_REVISIONS),$(eval $(call flow_revision,$(revision))))
+
+.PHONY: floorplan place fp-check congestion pin-check
+floorplan: $(foreach revision,$(FLOW_REVISIONS),$(call flow_dir,$(revision))/2_pdn.odb)
+place: $(addprefix place-,$(FLOW_REVISIONS))
+fp-check: $(addprefix fp-check-,$(FLOW_REVISIONS))
+congestion: $(addprefix congestion-,$(FLOW_REVISIONS))
+
+pin-check: $(PLACED_DEF_a0) $(PLACED_DEF_b0)
+	$(PYTHON) scripts/pin_check.py $(PLACED_DEF_a0) $(PLACED_DEF_b0)
+
+# STAGES AFTER GLOBAL PLACEMENT
+-include flow/post.mk
