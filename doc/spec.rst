@@ -158,8 +158,10 @@ Same-set bypass
 
 An update read in phase 1 reads its set before the update of phase 0 has
 written. When both are in one set, the later update's compare takes the
-earlier update's written tag word (tag, valid and stamp) in place of the
-macro's output for that way. Later updates read after the write and need no
+earlier update's written tag word (tag, valid and stamp, with the ages of
+lines merged in its write cycle) in place of the macro's output for that way.
+That way is valid and never hits, and the later update may evict the entry
+that the earlier one has just written, which counts as an eviction. Later updates read after the write and need no
 bypass. Two updates in flight never hold one region, because a line of a
 region that is being updated merges into that update (below).
 
@@ -175,7 +177,9 @@ Lines of one region merge before the write:
 - Both lanes of one cycle with the same region make one update.
 
 A line whose region has already been written starts a new update, which then
-hits the entry.
+hits the entry. A new entry's stamp is the smallest age of its lines, and a
+hit lowers the stored stamp to the smallest of the old stamp and the new
+lines' ages.
 
 Walk-to-table bound and intake ready
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -261,15 +265,25 @@ In every phase only one of P and Q is accepted, and the other waits one or
 more cycles. The testbench drives this case at every phase, and an assertion
 in the table checks the bound on every accepted line.
 
-Throughput is two lines per cycle while lines merge into pending updates or
-updates in flight, and two new regions every four cycles otherwise.
+When only one slot is free, the lane whose turn it is is ready. The turn
+passes to the other lane in every such cycle while both lanes are open, and a
+lane that has ended gives its turn away. The pending queue holds two updates,
+because the three cycles in which a waiting update must be read hold at most
+two read slots. When both lanes bring new regions in one cycle, lane 0's
+update is the older. When both lanes bring the same new region, lane 1's line
+joins the update that lane 0's starts.
+
+Because ready never assumes a merge, the walks are taken at two lines per
+cycle in the phases whose window holds two slots and one line per cycle in the
+others, 1.5 lines per cycle on average, while lines merge. Lines of different
+regions are taken at two new regions every four cycles, the table's rate.
 
 Table clear
 ~~~~~~~~~~~
 
 The macros are not reset and power up with random contents. After rst_n
 ends, the control writes a zero tag word into every set of all four tag
-macros, one set per cycle, 256 cycles in all. Map macros are not cleared,
+macros, one set per cycle in ascending order, 256 cycles in all. Map macros are not cleared,
 because a new entry writes its whole map. cmd_ready stays low until the
 clear has finished. A reset in the middle of a save therefore leaves no entry
 of the old footprint.
@@ -278,26 +292,37 @@ Unload and packing
 ------------------
 
 The unloader runs once per save, after both lanes have ended and the table has
-drained. For each set in turn it reads all eight macros, classifies the valid
-entries, hands them to the packer one per cycle, and writes zero tag words to
-the set. A set thus takes one read cycle, one clear cycle and one cycle per
-valid entry, overlapped where the entries allow.
+drained. It visits sets 0 to 255 in order, and the ways of a set in order 0 to
+3. In each cycle it either reads all eight macros at the set or writes zero
+tag words to it. The set is read again for each valid entry, which is
+classified by CLASS_BOUND and handed to the packer in the cycle after its
+read. The zero words are written in the cycle of the set's last handover, or
+in the cycle after the read for a set without entries. A set therefore takes
+the larger of 2 and n+1 cycles for n valid entries when the packer is ready,
+and a full table 1,280 cycles. unload_done pulses in the cycle after the last
+entry is taken.
 
-The packer holds one 512-bit record buffer in flops for each class, each
-behind its own clock gate. An entry fills the next slot of its class's
+The packer holds one record buffer in flops for each class, each behind its
+own clock gate. The buffer is a shift register of three 168-bit entries with a
+2-bit count, and the header's class field is the class's own index, so a
+record takes 504 flops and a constant. An entry shifts into its class's
 buffer. A third entry completes the record, which is copied into the write
-buffer as two rows. At the end of the scan every class whose buffer holds one
-or two entries writes that partial record with its entry count, and then the
-descriptor is written with the record count of every class, partial records
-included. A class without entries has no records and a count of zero.
+buffer as two rows. An entry waits only while its own class's record is
+complete and not yet copied out. At the end of the scan every class whose
+buffer holds one or two entries is padded with zero entries and written with
+its entry count, lowest class first, and then the descriptor is written with
+the record count of every class, partial records included. A class without
+entries has no records and a count of zero.
 
 Write buffer
 ~~~~~~~~~~~~
 
 The write buffer is a 64x256 single-port macro used as a FIFO of 32 records.
 The packer writes rows and the link side reads them, one access per cycle.
-When both want the port in one cycle, they take turns. The packer waits when
-the buffer is full.
+When both want the port in one cycle, they take turns row by row. The packer
+waits when the buffer is full. The link side reads a record as two rows and
+holds the first until the second has been read, so the two beats of a write
+go out back to back.
 
 Memory link
 -----------
@@ -313,18 +338,25 @@ order.
 On a save, record k of class c goes to line base + 1 + 342c + k, the
 descriptor to base. The engine keeps a count of writes without an
 acknowledgement, and the save completes when it reaches zero after the
-descriptor's write.
+descriptor's write. save_done follows the last acknowledgement by two cycles,
+because both link handshakes are registered. Beats are counted by the engine,
+and mem_rsp_last and mem_rsp_write are checked against that count by
+assertions only.
 
 On a resume the engine first requests the descriptor, then records 0 to S-1
-of every class in class order, where S = floor(32 / NUM_CLASSES) (8 in this
-build). After that it requests the remaining records in expansion order, class
-0 first. A record request for class c is issued when class c has room in the
-read buffer for every record of c already requested but not yet consumed, or
-when c is the class being expanded and fewer than 64 records are outstanding
-in all. Responses for a class whose part of the read buffer is full are held
-back by mem_rsp_ready. Records requested beyond a class's count (in the first
-round, before the descriptor is known) are dropped on arrival. No request
-beyond a count is issued once the descriptor has arrived.
+of every class in class order, where S = floor(32 / NUM_CLASSES). Once the
+descriptor has arrived it requests the remaining records of the class being
+expanded, in order, while fewer than 64 reads are outstanding in all, and
+moves to the next class when every record of the current one has been
+requested. Responses for a class whose part of the read buffer is full are
+held back by mem_rsp_ready, which is a flop and is low only for a kept record
+that finds the buffer's two-beat input queue full. It is always high for
+acknowledgements, for the descriptor and for responses that are dropped.
+Records requested beyond a class's count (in the first round, before the
+descriptor is known) are dropped on arrival. Once the descriptor's first beat
+is in, a first-round request beyond a count is skipped, and descriptor counts
+above 342 are held to 342. The limit of 64 outstanding reads holds for every
+read, dropped ones included.
 
 Deadlock cannot arise from holding responses back, because after the first
 round records are requested in the order in which they are consumed, and the
@@ -336,39 +368,58 @@ Read buffer
 The read buffer is a 64x256 single-port macro split into NUM_CLASSES rings
 of S records, one per class. A response is written to its class's ring. The
 expander reads the ring of the hottest class that still has records to
-expand. When that ring is empty and the expander waits, an arriving record of
-that class is passed straight to the expander and is not written. Reads for
-the expander take the port first, and a response beat that finds the port
-busy is held back for that cycle.
+expand, through an output queue of two beats. When that ring is empty and the
+output queue will be empty after the current cycle, an arriving record of
+that class is passed straight to the expander and is not written. The choice
+is made at the record's first beat, and the second beat follows the first.
+Reads for the expander take the port first, and a response beat that finds
+the port busy waits in the input queue. resume_fed rises in the cycle after
+the expander takes the last beat of the resume.
 
 Expander and prefetch port
 --------------------------
 
 The expander holds the record being expanded and the next one staged, and
-keeps two entries open: the current one and the next. In each cycle it takes
-up to two lines, lowest line index first, from the current entry, and takes
-the second from the next entry when the current one has only one line left.
-An entry count below three ends a record early. Lines cross entry and record
-boundaries without an idle cycle.
+keeps two entries open: the current one and the next, which may be the first
+entry of the staged record. In each cycle it takes up to two lines, lowest
+line index first, from the current entry, and takes the second from the next
+entry when the current one has only one line left. An entry count below three
+ends a record early, and an entry with an empty map is skipped. Lines cross
+entry and record boundaries without an idle cycle, and the first line of a
+record reaches the port three cycles after its last beat is taken when the
+pipeline is empty. The class field of a record is not used.
 
 The prefetch port has two lanes, each with an output register and a queue of
 two staged requests. A lane's request stays on the port until its grant is
 seen. The grant arrives late in the cycle, so each lane's next request is
 already in a register, and the grant only selects what each register loads.
-The expander offers two lines when both lanes have a free staged place, one
-line when one lane has, and fills lane 0 first. Requests on the two lanes are
+A lane is free while it holds fewer than three requests, a value taken from
+the lane's registers alone, so the grant never reaches the expander. A line
+pushed into a lane takes the first free place, which is the output register
+itself when that is empty or is being granted with nothing staged. With two
+lines the first goes to lane 0 and the second to lane 1. A single line goes to
+lane 0 when it is free, else to lane 1. Requests on the two lanes are
 independent: one lane may be granted while the other waits, and the order of
 lines across lanes is free.
 
 Pacer
 -----
 
-The pacer holds a token count. Every cycle it adds the configured rate (in
-sixteenths of a token) up to the configured burst, and every prefetch that
-the expander issues spends one token. A prefetch waits while fewer tokens than
-lines are available. The rate is halved while the fill-queue level reported on
-pace_fq_level is above its threshold, and halved again while the return
-latency on pace_latency is above its threshold. Both inputs count whole
+The pacer holds a token count T in sixteenths of a token. Every cycle
+
+   T' = min(T - 16s + r, 16 x burst)
+
+where s is the number of lines issued and r is the configured rate shifted
+right by the number of trims in force. The lines allowed in a cycle are
+min(2, floor(T/16)) of the registered count. The count resets to zero and
+refills in every cycle, idle or not, so a resume normally starts with a full
+bucket, and a cancel does not clear it. The rate is halved while the
+fill-queue level reported on pace_fq_level is above its threshold, and halved
+again while the return latency on pace_latency is above its threshold. Both
+inputs are registered at the port, and so is the compare, so a change of level
+acts on the refill from the second cycle after it is sampled. With pacing
+enabled, a rate or burst of zero stops a resume until pacing is disabled or
+the resume is cancelled. Both inputs count whole
 controller cycles, which are core cycles. With pacing disabled, the expander
 is not limited.
 
@@ -401,8 +452,9 @@ there until it is granted, drops the staged ones, and drops every response of
 the cancelled resume as it arrives. A save that follows a cancel opens the
 walk lanes at once, and its first write waits until the cancelled resume's
 responses have all arrived. A resume that follows a cancel issues its first
-request at once, and the responses of the cancelled one are told apart by
-count. cmd_done pulses when a command completes, with its operation and
+request at once, unless 64 reads are still outstanding, and the responses of
+the cancelled one are told apart by count. A save, a resume and a cancel each
+turn every outstanding read into one to be dropped. cmd_done pulses when a command completes, with its operation and
 whether it ended a resume by cancelling it.
 
 Restore time
@@ -424,15 +476,17 @@ come from the following points:
 - Each record is two beats on the link. A class of one-line regions supplies
   three lines per record, so its records, not its lines, set its time.
 - Up to 64 records are in flight for the class being expanded, which covers a
-  round trip of 100 cycles at two beats per record.
+  round trip of 100 cycles at two beats per record. The second round of a
+  class is requested only after the descriptor has arrived, so a class of
+  small records starts its second round up to about L - 2S cycles late.
 - Colder records of the first round wait in their rings, so the hottest class
   is expanded first and its second round of records is already requested.
 
 For the workload of 16,384 lines in 1,024 regions at L = 100 every class is
 bound by its lines, which gives about 8,330 cycles, within the required 8,400.
-A footprint of 780 one-line regions in class 0 and 244 regions of 52 or 64
-lines in class 1 (16,384 lines) needs 520 cycles for class 0 and 7,802 for
-class 1, about 8,460 cycles in all. The 8,400 bound is therefore held for the
+A footprint of 780 one-line regions in class 0 and 244 regions of 52 or 64 lines in class 1 (16,384
+lines) needs 520 cycles or more for class 0 and 7,802 for class 1, about
+8,460 cycles in all. The 8,400 bound is therefore held for the
 workload and for footprints whose classes are bound by their lines, not for
 every distribution.
 
@@ -528,13 +582,17 @@ All signals are in the clk domain unless stated. A pulse lasts one cycle.
      - ctrl
      - intake
      - lanes may accept transfers (a save is running)
+   * - save_start
+     - ctrl
+     - intake, pack, mem_if
+     - a save begins (pulse); clears walk_done and the record counts
    * - walk_done
      - intake
      - ctrl
      - both lanes have taken their end-of-walk transfer (level, cleared by
        save_start)
    * - table_idle
-     - table
+     - coalesce
      - ctrl
      - no update pending or in flight, and no line in the intake register
    * - clear_start, clear_busy
@@ -551,10 +609,10 @@ All signals are in the clk domain unless stated. A pulse lasts one cycle.
      - unload
      - pack
      - entry stream
-   * - save_start, save_base[45:0]
+   * - save_base[45:0]
      - ctrl
-     - pack, mem_if
-     - a save begins (pulse), and its save area
+     - mem_if
+     - the save area of the running save
    * - flush_start
      - ctrl
      - pack
@@ -566,7 +624,7 @@ All signals are in the clk domain unless stated. A pulse lasts one cycle.
        (pulse)
    * - resume_start, resume_base[45:0]
      - ctrl
-     - mem_if, rbuf, expand
+     - mem_if (both), rbuf (resume_start)
      - a resume begins (pulse), and its save area
    * - cancel
      - ctrl
@@ -582,7 +640,7 @@ All signals are in the clk domain unless stated. A pulse lasts one cycle.
      - record beats in expansion order
    * - resume_fed
      - mem_if
-     - ctrl, expand
+     - ctrl
      - every record of the resume has been passed to the expander (level)
    * - expand_idle
      - expand
