@@ -64,7 +64,7 @@ Clocks, resets and test
    * - scan_out
      - out
      - 8
-     - scan chain outputs, 0 in functional use
+     - scan chain outputs, meaningful only in shift mode
 
 Tag walks
 ---------
@@ -281,8 +281,8 @@ Commands
    * - cmd_op
      - in
      - 2
-     - 0 save, 1 resume, 2 abort, 3 reserved (taken and completed at once
-       like an abort)
+     - 0 save, 1 resume, 2 abort, 3 reserved (taken and completed like an
+       abort, reported with cmd_done_op = 3)
    * - cmd_addr
      - in
      - 46
@@ -313,7 +313,10 @@ Rules:
   resume completes first, with cmd_done, cmd_done_op = resume and
   cmd_done_cancelled = 1, in the cycle in which the new command starts. An
   abort then completes in the next cycle.
-- An abort taken while idle completes in the next cycle.
+- An abort taken while idle completes in the next cycle, so cmd_done is high
+  at the edge after the one that took it.
+- After a cancel the engine is idle for commands (cmd_ready high) while the
+  cancelled resume's responses are still arriving and being dropped.
 - A save completes after its last write acknowledgement. A resume completes
   when its last prefetch has been granted.
 - cmd_done pulses at most once per cycle. Two completions never fall in one
@@ -326,8 +329,12 @@ The slave is an AXI4-Lite slave on aclk with 8-bit byte addresses and 32-bit
 data. It handles one access at a time. When a write (address and data both
 taken) and a read address are waiting in the same cycle, the write is done
 first, so that the read returns the new value. Address bits 1:0 are ignored.
-Write strobes select the bytes written. An address outside the map returns
-SLVERR, reads zero and writes nothing. The slave takes no new address while
+Write strobes select the bytes written. An address outside the map (0x18,
+0x1C and 0x50 upward) returns SLVERR, reads zero and writes nothing. A write
+to a read-only register returns OKAY and changes nothing. An access that the
+slave has passed to the clk domain when rst_n arrives still gets its response,
+with undefined read data, and the register then holds either its reset value
+or the written one. The slave takes no new address while
 the clk domain is in reset.
 
 .. list-table::
@@ -469,12 +476,14 @@ Registers
      - LAST_SAVE_CYCLES
      - RO
      - 0
-     - cycles from the last save command to its cmd_done
+     - cycles from the edge that took the last save command to the edge at
+       which its cmd_done is high
    * - 0x4C
      - LAST_RESTORE_CYCLES
      - RO
      - 0
-     - cycles from the last resume command to its cmd_done
+     - cycles from the edge that took the last resume command to the edge at
+       which its cmd_done is high
 
 Counters are 32 bits and wrap. A write to a counter loads the written value
 plus the increment of the cycle in which the write takes effect, so no event
