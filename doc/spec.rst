@@ -515,8 +515,19 @@ domains through two-flop synchronizers. All other flops reset synchronously.
        completes there and its response is dropped. The clk domain is not
        otherwise affected.
 
-A port accepts its first transfer in the first cycle after its reset has
-ended, except that cmd_ready rises only after the table clear.
+The synchronizers have no asynchronous reset, because every flop becomes a
+scan flop. A reset therefore takes effect at the second or third clock edge
+after the port is asserted, and the ports may still take transfers until
+then. The minimum lengths cover those edges and leave at least one cycle of
+reset in every register. A port accepts its first transfer in the first cycle
+after its reset has ended, except that cmd_ready rises only after the table
+clear, 256 cycles and a few cycles of pipeline later.
+
+An access that the AXI4-Lite slave has already passed to the clk domain when
+rst_n arrives is held and performed after the reset, on the reset values, and
+its response is returned. After aresetn alone, an access that the clk domain
+has already taken completes there and its response is dropped, and a write
+whose address or data had been taken but not yet passed on is dropped.
 
 Clocks and test
 ---------------
@@ -656,7 +667,16 @@ All signals are in the clk domain unless stated. A pulse lasts one cycle.
      - counter increments
 
 The test inputs (test_mode to every clock gate) and the configuration fields
-of the registers (doc/interface.rst) are further inputs.
+of the registers (doc/interface.rst) are further inputs. Inside each group of
+units the signals are local: the intake and coalescer exchange the lines in
+the intake register and the free-slot counts; the coalescer drives the
+table's read, compare and write stages; the unloader reaches the macros
+through the table's scan port; the packer, write buffer and link interface
+pass rows and beats; the link interface tells the read buffer which class is
+being expanded; and the expander, pacer and prefetch port exchange the lines
+wanted, the lines allowed and the lanes free. The control passes saving,
+resuming and clearing levels and the LAST_* counts to the registers, and the
+AXI4-Lite slave and the registers share the request and acknowledge pair.
 
 Floorplan
 ---------
