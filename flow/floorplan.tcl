@@ -31,7 +31,7 @@ proc snap_up {value} { return [expr {(($value + $::site - 1) / $::site) * $::sit
 
 set tag_width [[[dict get $tags 0] getMaster] getWidth]
 set map_height [[[dict get $maps 0] getMaster] getHeight]
-set column_gaps [list [to_dbu $spine_width] 0 [to_dbu $spine_width] [to_dbu $link_channel_width]]
+set column_gaps [list [to_dbu $spine_width] [to_dbu $macro_gap] [to_dbu $spine_width] [to_dbu $link_channel_width]]
 # columns start on a row that is also an M4 track, clear of the south edge
 set row [to_dbu $row_height]
 set track [to_dbu 0.048]
@@ -44,7 +44,7 @@ set placements {}
 foreach way {0 1 2 3} orient {MY R0 MY R0} gap $column_gaps {
   set x [snap_up $x]
   lappend placements [dict get $maps $way] $x $y $orient
-  lappend placements [dict get $tags $way] $x [expr {$y + $map_height}] $orient
+  lappend placements [dict get $tags $way] $x [expr {$y + $map_height + [to_dbu $macro_stack_gap]}] $orient
   set column_x($way) $x
   set x [expr {$x + $tag_width + $gap}]
 }
@@ -52,7 +52,7 @@ set buffer_width [[[dict get $buffers write] getMaster] getWidth]
 set buffer_height [[[dict get $buffers write] getMaster] getHeight]
 set buffer_y [expr {[to_dbu $core_top] - $buffer_height}]
 set write_x [snap_up $x]
-set read_x [snap_up [expr {$write_x + $buffer_width}]]
+set read_x [snap_up [expr {$write_x + $buffer_width + [to_dbu $macro_gap]}]]
 lappend placements [dict get $buffers write] $write_x $buffer_y R0
 lappend placements [dict get $buffers read] $read_x $buffer_y MY
 

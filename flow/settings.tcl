@@ -44,8 +44,12 @@ set macro_halo 1.08
 set macro_grid_halo 0.54
 set west_logic_width 17.28            ;# AXI4-Lite, registers, reset synchronizers
 set spine_width 16.2                  ;# slices of two ways
-set link_channel_width 32.4           ;# mem_req_ pins, unloader and packing buffers
+set link_channel_width 31.32          ;# mem_req_ pins, unloader and packing buffers
 set edge_clearance 14.0               ;# rows narrower than this beside a macro get no taps
+# Abutting macros leave the router no room between the pins at one edge and the
+# obstruction of the next, so neighbours keep these gaps (20 sites, 20 M4 tracks).
+set macro_gap 1.08
+set macro_stack_gap 0.96
 
 # PINS
 set pin_length 0.24

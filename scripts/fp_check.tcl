@@ -178,7 +178,8 @@ foreach way {0 1 2 3} orient {MY R0 MY R0} {
   if {[$tag getOrient] ne $orient || [$map getOrient] ne $orient} {
     lappend problems "way $way is not $orient"
   }
-  if {[[$tag getBBox] xMin] != [[$map getBBox] xMin] || [[$tag getBBox] yMin] != [[$map getBBox] yMax]} {
+  set stack_gap [expr {[[$tag getBBox] yMin] - [[$map getBBox] yMax]}]
+  if {[[$tag getBBox] xMin] != [[$map getBBox] xMin] || $stack_gap < 0 || $stack_gap > [to_dbu 2.16]} {
     lappend problems "way $way has its tag not on its map"
   }
 }

@@ -1,0 +1,188 @@
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+
+open_corner_stage $results_dir/5_stitch.odb 0
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+set placed [cell_summary]
+lassign $repair_corners slow fast
+
+# HIGH-FANOUT NETS
+# scan_en and the reset synchronizers' outputs reach most flops from one
+# driver, so whatever placement left unbuffered gets a buffer tree here.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+set enable_nets {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm SE]
+  if {$pin ne "NULL" && [regexp $scan_flop_pattern [[$inst getMaster] getName]]} {
+    dict incr enable_nets [[$pin getNet] getName]
+  }
+}
+puts [format "scan_en tree: %d nets drive the scan enables, at most %d pins each" \
+  [dict size $enable_nets] [tcl::mathfunc::max 0 {*}[dict values $enable_nets]]]
+
+# SRAM CLOCK PINS
+# The tree builder would put the macros on a tree of their own, clocked well
+# before the registers. Their clock pins are taken off before the tree and
+# hung on the register tree after it.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "macro [$inst getName] has no clock"
+  }
+  dict set macro_clocks [$inst getName] [$net getName]
+  $pin disconnect
+}
+
+# CLOCK TREE
+# The platform prices clock wires at 51 ohm/um. The trunks go on M5, which has
+# 19, and a tree of BUFx12 class then has far less insertion delay.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set_wire_rc -clock -layer $clock_wire_layer
+
+repair_clock_inverters
+set cts_args [list -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels -repair_clock_nets]
+if {[info exists ::env(CTS_ARGS)]} {
+  lappend cts_args {*}$::env(CTS_ARGS)
+}
+clock_tree_synthesis {*}$cts_args
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# MACROS ON THE REGISTER TREE
+# Each macro gets a buffer of its own, so that its 25 fF clock pin slows no
+# net of the tree. The buffer is tried on the tree nets near the macro whose
+# edges come closest to what it needs, beside the net and beside the macro,
+# and stays where the macro sees the registers' mean arrival less a lead
+# with a sharp edge. The lead pays most of the 50 ps that the macros' inputs
+# must hold, at the cost of the same time on paths into them.
+set macro_clock_lead 20.0             ;# ps at SS
+set macro_clock_tolerance 5.0         ;# ps at SS
+set macro_clock_slew 50.0             ;# ps at SS, for sign-off's 60 ps at TT
+set macro_clock_reach 60.0            ;# um from the clock pin
+set macro_clock_tries 6
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffers {}
+foreach {name clock_net} $macro_clocks {
+  set pin [[$block findInst $name] findITerm clk]
+  set root [tree_root [$block findNet $clock_net]]
+  set clock [clock_port_of $root]
+  set port_net [[$block findBTerm $clock] getNet]
+  set target [expr {[mean_register_arrival $clock $slow] - $macro_clock_lead}]
+  set stage [leaf_stage_delay $port_net $clock $slow]
+  set candidates [tree_net_candidates $pin $root $clock $slow [expr {$target - $stage}] $macro_clock_reach $macro_buffers]
+  if {[llength $candidates] == 0} {
+    set candidates [list [list $root {*}[iterm_center $pin]]]
+  }
+  lassign [lindex $candidates 0] net x y
+  $pin connect $net
+  set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [odb_pin $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name macro_clock -net_name macro_clock]
+  set buffer [sta::sta_to_db_inst $buffer]
+  lappend macro_buffers [$buffer getName]
+  set input [$buffer findITerm A]
+  set best ""
+  foreach candidate [lrange $candidates 0 [expr {$macro_clock_tries - 1}]] {
+    lassign $candidate net net_x net_y
+    if {[$input getNet] ne $net} {
+      $input disconnect
+      $input connect $net
+    }
+    foreach place [list [list $net_x $net_y] [iterm_center $pin]] {
+      $buffer setLocation {*}$place
+      estimate_parasitics -placement
+      set miss [expr {[clock_arrival [odb_pin $pin] $clock $slow] - $target}]
+      set sharp [expr {[get_property [odb_pin $pin] slew_max] <= $macro_clock_slew}]
+      if {$best eq "" || $sharp > [lindex $best 1] || ($sharp == [lindex $best 1] && abs($miss) < abs([lindex $best 0]))} {
+        set best [list $miss $sharp $net $place]
+      }
+    }
+    if {[lindex $best 1] && abs([lindex $best 0]) <= $macro_clock_tolerance} {
+      break
+    }
+  }
+  lassign $best miss sharp net place
+  if {[$input getNet] ne $net} {
+    $input disconnect
+    $input connect $net
+  }
+  $buffer setLocation {*}$place
+  puts [format "macro %s on %s through %s, %+.1f ps from its aim%s" $name [$net getName] [$buffer getName] $miss \
+    [expr {$sharp ? "" : ", slew above $macro_clock_slew ps"}]]
+}
+estimate_parasitics -placement
+
+# CLOCKS BETWEEN DOMAINS
+# clk and aclk are timed as one clock. The aclk tree is far smaller, so
+# buffers at its root, one at a time, bring its registers to the clk arrival
+# where the two domains meet.
+set clock_match_buffer BUFx4f_ASAP7_75t_L
+set clock_match_tolerance 8.0         ;# ps at SS
+set clock_match_limit 24
+set crossing [crossing_registers]
+set added 0
+while {[dict size $crossing] > 0 && $added < $clock_match_limit} {
+  foreach clock {clk aclk} {
+    set arrivals($clock) {}
+  }
+  dict for {name entry} $crossing {
+    lassign $entry clock pin
+    lappend arrivals($clock) [clock_arrival $pin $clock $slow]
+  }
+  set lag [expr {[mean $arrivals(clk)] - [mean $arrivals(aclk)]}]
+  puts [format "crossing registers: clk later than aclk by %.1f ps" $lag]
+  if {abs($lag) <= $clock_match_tolerance || ([info exists last_lag] && ($lag > 0) != ($last_lag > 0))} {
+    break
+  }
+  set last_lag $lag
+  set early [expr {$lag > 0 ? "aclk" : "clk"}]
+  set port [$block findBTerm $early]
+  lassign [iterm_center $port] x y
+  insert_buffer -buffer_cell $clock_match_buffer -net [[$port getNet] getName] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${early}_match -net_name ${early}_match
+  incr added
+  estimate_parasitics -placement
+}
+
+detailed_placement
+
+# TIMING BEHIND THE TREE
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+estimate_parasitics -placement
+report_stage_slack "tree built"
+source [file join [file dirname [info script]] .. scripts clock_report.tcl]
+
+# REPAIR
+# Setup is repaired at SS and hold at FF together, with both corners loaded.
+# A hold margin just under zero mends the ends that fail and pads none that
+# meet, which would cost a thousand buffers here.
+set setup_margin 0
+set hold_margin -0.1
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage_slack "tree repaired"
+source [file join [file dirname [info script]] .. scripts clock_report.tcl]
+report_cell_growth $placed
+puts [format "stage time: %d s" [expr {[clock seconds] - $stage_start}]]
+
+save_stage 6_cts
+write_sdc $results_dir/6_cts.sdc
