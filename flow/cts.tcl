@@ -7,6 +7,11 @@ set stage_start [clock seconds]
 set placed [cell_summary]
 lassign $repair_corners slow fast
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, so that the chip sees one
+# known load and drive at each pin and no port wire runs into the logic.
+buffer_ports -inputs -outputs
+
 # HIGH-FANOUT NETS
 # scan_en and the reset synchronizers' outputs reach most flops from one
 # driver, so whatever placement left unbuffered gets a buffer tree here.

@@ -15,7 +15,9 @@ report_stage_slack "routed"
 # database that meets timing passes through unchanged. Each round writes
 # the database before extraction, which drops the router's patches.
 set setup_margin 0
-set hold_margin -0.1
+# Sign-off's extraction read up to 0.4 ps less hold than the router's on input
+# paths, so repair keeps 2 ps in hand.
+set hold_margin 2
 set eco_rounds 3
 lassign $signal_layers bottom_layer top_layer
 file copy -force $results_dir/8_route.spef $results_dir/9_eco.spef

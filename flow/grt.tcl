@@ -25,7 +25,9 @@ report_stage_slack "global route"
 
 # REPAIR ON GLOBAL ROUTES
 set setup_margin 0
-set hold_margin -0.1
+# Sign-off's extraction read up to 0.4 ps less hold than the router's on input
+# paths, so repair keeps 2 ps in hand.
+set hold_margin 2
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -7,6 +7,16 @@ synth = "build/synth/ifr_engine.v"
 def = "build/ifr_a0/final.def"
 gds = "build/ifr_a0/final.gds"
 
+# TEST PORTS
+# The locked limits budget the scan ports in shift mode only. In func they
+# stay connected to the chains, so they take the south edge's budget of the
+# command port beside them.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
@@ -35,6 +45,11 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "AXI4-Lite accesses are whole words, and the slave ignores address bits 1:0"
 
+[[allow]]
+what = "unread_input"
+names = ["mem_rsp_last", "mem_rsp_write"]
+reason = "the engine counts response beats itself; these two are checked against that count by assertions only"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -48,9 +63,3 @@ scheme = "synchroniser"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken into its domain by a two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "aresetn"]
-modes = ["shift"]
-reason = "in shift the synchronizers' first stages load scan data, and the reset pins reach only their unused data inputs"
