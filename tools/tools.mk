@@ -17,3 +17,9 @@ endef
 # SIMULATION
 # One run of a bench: top, sources, plusargs. Kit cells instantiated in the RTL come from CELL_MODELS.
 simulate = $(SIM) sim --top $(1) $(addprefix -v ,$(CELL_MODELS)) $(2) $(3)
+
+# FOUR-STATE CHECK
+# Every register and macro must start unknown here, so no two-state or initial-value option is added.
+simulate_four_state = $(SIM) sim --top $(1) $(addprefix -v ,$(CELL_MODELS)) $(2) $(3)
+
+include tools/equiv.mk
