@@ -65,24 +65,57 @@ bench: $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
 	    $(call simulate,$(BENCH_TOP),$(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES),$$plusargs); \
 	done
 
+# EQUIVALENCE
+# A0's stitched netlist, the last one that CI builds, is proved against the RTL in functional mode. The RTL ties
+# the scan outputs low and the chains drive them in the netlist, so both sides leave them out.
+EQUIV_NETLIST := $(BUILD)/ifr_a0/5_stitch.v
+EQUIV_CLOCKS := $(shell python3 -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("design.json"))["clocks"]))')
+EQUIV_HOLD := scan_en=0 test_mode=0
+EQUIV_SCAN_OUTPUTS := scan_out
+
+.PHONY: equiv equiv-fault
+equiv: $(BUILD)/ifr_a0/5_stitch.odb $(NETLIST)
+	$(call equivalence,$(EQUIV_NETLIST),$(BUILD)/equiv/ifr_a0)
+
+equiv-fault: $(BUILD)/ifr_a0/5_stitch.odb $(NETLIST)
+	$(call equivalence_fault,$(EQUIV_NETLIST),$(BUILD)/equiv/ifr_a0_fault)
+
 # SIGN-OFF
 # CI judges the constraints on the placed DEF once the flow gives one (flow/stages.mk sets EARLY_A0 and EARLY_B0),
 # and on the netlist before that.
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 EARLY_A0 ?= $(NETLIST)
 EARLY_B0 ?= $(NETLIST)
 
-.PHONY: signoff-ci signoff-early
+.PHONY: signoff-ci signoff-early signoff-early-a0 signoff-early-b0
 signoff-ci:
-	signoff run signoff/ifr_a0.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci/ifr_a0
+	signoff run signoff/ifr_a0.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/ci/so_a0
 
-signoff-early: $(EARLY_A0) $(EARLY_B0)
-	signoff run signoff/ifr_a0.toml -j $(THREADS) --early $(EARLY_A0) --out $(BUILD)/signoff_early/ifr_a0
-	signoff run signoff/ifr_b0.toml -j $(THREADS) --early $(EARLY_B0) --out $(BUILD)/signoff_early/ifr_b0
+signoff-early: signoff-early-a0 signoff-early-b0
+
+signoff-early-a0: $(EARLY_A0)
+	signoff run signoff/ifr_a0.toml -j $(THREADS) --early $(EARLY_A0) --out $(BUILD)/ci/early_a0
+
+signoff-early-b0: $(EARLY_B0)
+	signoff run signoff/ifr_b0.toml -j $(THREADS) --early $(EARLY_B0) --out $(BUILD)/ci/early_b0
 
 # CI
+# Every step runs, also after one has failed, and the last line counts them.
+CI_STEPS := signoff-ci synth vt-mix place-a0 place-b0 equiv equiv-fault signoff-early-a0 signoff-early-b0 \
+  fp-check-a0 fp-check-b0 pin-check
+
 .PHONY: ci
-ci: signoff-ci synth vt-mix signoff-early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+	    else result=FAILED; failed=$$((failed + 1)); fi; \
+	    echo "== $$step $$result after $$((SECONDS - start)) s"; \
+	done; \
+	echo "== $(words $(CI_STEPS)) steps after $$SECONDS s"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # CLEAN
 .PHONY: clean
