@@ -216,8 +216,13 @@ module ifr_mem_if
   logic [FIRST_W-1:0] first_index_next;
   offset_t            first_offset;
   offset_t            first_offset_next;
-  index_t             next_index;    // next record of the class being expanded
+  logic [CLASS_W-1:0] ask_class;     // class of the second-round requests
+  logic               ask_active;
+  index_t             ask_count;
+  index_t             next_index;    // its next record
   offset_t            next_offset;
+  logic [CLASS_W:0]   ask_after;
+  logic               ask_move;
   index_t             first_count;
   logic [BEATS_W-1:0] read_beats;    // read beats outstanding, dropped ones included
   logic               read_room;
@@ -230,9 +235,13 @@ module ifr_mem_if
 
   always_comb begin
     first_count = '0;
+    ask_count = '0;
     for (int c = 0; c < NUM_CLASSES; c++) begin
       if (first_class == CLASS_W'(c)) begin
         first_count = count[c];
+      end
+      if (ask_class == CLASS_W'(c)) begin
+        ask_count = count[c];
       end
     end
   end
@@ -244,7 +253,7 @@ module ifr_mem_if
     case (req_state)
       REQ_DESC:   read_want = read_room;
       REQ_FIRST:  read_want = read_room && !first_skip;
-      REQ_SECOND: read_want = read_room && desc_done && expand_active && next_index < expand_count;
+      REQ_SECOND: read_want = read_room && desc_done && ask_active;
       default:    read_want = 1'b0;
     endcase
   end
@@ -574,10 +583,31 @@ module ifr_mem_if
     end
   end
 
+  // SECOND ROUND
+  // The second round runs through the classes in expansion order without waiting for the expander, so the next
+  // class's records are already in flight when it starts. The read buffer holds them back on the link until then.
+  assign ask_after = lowest(beyond_ring & above(ask_class));
+  assign ask_move = request_go && req_state == REQ_SECOND && next_index + 1'b1 == ask_count;
+
   always_ff @(posedge clk) begin
-    if (expand_move) begin
+    if (!rst_n || restart) begin
+      ask_active <= 1'b0;
+    end else if (counts_fresh) begin
+      ask_active <= second_start[CLASS_W];
+    end else if (ask_move) begin
+      ask_active <= ask_after[CLASS_W];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (counts_fresh) begin
+      ask_class <= second_start[CLASS_W-1:0];
       next_index <= index_t'(RING);
-      next_offset <= stream_base(expand_target[CLASS_W-1:0]) + offset_t'(RING);
+      next_offset <= stream_base(second_start[CLASS_W-1:0]) + offset_t'(RING);
+    end else if (ask_move) begin
+      ask_class <= ask_after[CLASS_W-1:0];
+      next_index <= index_t'(RING);
+      next_offset <= stream_base(ask_after[CLASS_W-1:0]) + offset_t'(RING);
     end else if (request_go && req_state == REQ_SECOND) begin
       next_index <= next_index + 1'b1;
       next_offset <= next_offset + 1'b1;
@@ -684,5 +714,6 @@ module ifr_mem_if
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_drop |-> !mem_rsp_write);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) mem_req_valid && !mem_req_ready |=> mem_req_valid);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load_read |-> read_beats <= READ_CAP);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) counts_fresh |-> !desc_done);
 
 endmodule
