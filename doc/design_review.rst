@@ -36,7 +36,11 @@ the plan gave the rows marked R2.
        256 fifty-eight-line regions needed over 8,384 cycles).
      - serious
      - A record arriving while the buffer is empty and the expander waits is
-       passed straight to the expander.
+       passed straight to the expander. This alone left the case at 8,623
+       cycles, because records arrive faster than short entries are
+       expanded and then took four port cycles each. Records after a class's
+       first round now never use the port: they pass straight to the
+       expander or wait on the link.
      - test=restore_sparse
    * - DR-4
      - The macros power up with random contents, so the first save after reset

@@ -38,8 +38,10 @@ Memory link
 - Responses return in request order.
 - A write is acknowledged only once it is visible to every core. A thread
   whose save has completed may resume on another core at once.
-- The engine holds back read responses with mem_rsp_ready when a read-buffer
-  ring is full. Up to 64 records can be outstanding, so the memory side must
+- The engine holds back read responses with mem_rsp_ready as a matter of
+  course: records after the first round wait on the link until the expander
+  can take them, and a record of the next class can wait for the rest of the
+  current class. Up to 64 records can be outstanding, so the memory side must
   be able to hold that many responses or stall requests with mem_req_ready.
 - A save area takes 1 + 342 x NUM_CLASSES lines of 64 bytes (1,369 lines, or
   87,616 bytes, at four classes).

@@ -190,8 +190,11 @@ Rules:
   descriptor's last, has been acknowledged.
 - The two beats of a write are offered in consecutive cycles when the buffer
   has them, and mem_req_valid is not lowered between them.
-- mem_rsp_ready may be low for a response of a read-buffer ring that is full.
-  It is high for acknowledgements and for responses that are dropped.
+- mem_rsp_ready may be low for a read response that the read buffer cannot
+  take yet: a record of the class being expanded while the expander is busy,
+  or a later record of a class not yet being expanded. Such a hold can last
+  for the rest of a class's expansion. mem_rsp_ready is high for
+  acknowledgements, for the descriptor and for responses that are dropped.
 - The memory side of the link is reset by rst_n, and no response to a request
   made before rst_n arrives after it.
 - Reads and writes are never outstanding together. A save that follows a

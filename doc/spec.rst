@@ -344,37 +344,56 @@ and mem_rsp_last and mem_rsp_write are checked against that count by
 assertions only.
 
 On a resume the engine first requests the descriptor, then records 0 to S-1
-of every class in class order, where S = floor(32 / NUM_CLASSES). Once the
-descriptor has arrived it requests the remaining records of the class being
-expanded, in order, while fewer than 64 reads are outstanding in all, and
-moves to the next class when every record of the current one has been
-requested. Responses for a class whose part of the read buffer is full are
-held back by mem_rsp_ready, which is a flop and is low only for a kept record
-that finds the buffer's two-beat input queue full. It is always high for
-acknowledgements, for the descriptor and for responses that are dropped.
-Records requested beyond a class's count (in the first round, before the
-descriptor is known) are dropped on arrival. Once the descriptor's first beat
-is in, a first-round request beyond a count is skipped, and descriptor counts
-above 342 are held to 342. The limit of 64 outstanding reads holds for every
-read, dropped ones included.
+of every class in class order, where S = floor(32 / NUM_CLASSES). These make
+up the first round. Once the descriptor has arrived it requests records S and
+up of every class whose count exceeds S, class by class in expansion order,
+while fewer than 64 reads are outstanding in all. It moves to the next class
+as soon as every record of the current one has been requested, without
+waiting for the expander, so a class switch costs no round trip.
 
-Deadlock cannot arise from holding responses back, because after the first
-round records are requested in the order in which they are consumed, and the
-first round fits the read buffer.
+mem_rsp_ready is a flop, decided from the identity of the next beat. It is
+always high for acknowledgements, for the descriptor and for responses that
+are dropped. It is low for a record that the read buffer cannot take yet: a
+later record of the class being expanded while the expander is busy, a later
+record of a class that is not yet being expanded, or any kept record that
+finds the buffer's two-beat input queue full. Records requested beyond a
+class's count (in the first round, before the descriptor is known) are
+dropped on arrival. Once the descriptor's first beat is in, a first-round
+request beyond a count is skipped, and descriptor counts above 342 are held
+to 342. The limit of 64 outstanding reads holds for every read, dropped ones
+included.
+
+Holding records back cannot deadlock. A first-round record always finds
+room in its ring, so only a later record of some class k is held. Every
+response ahead of it has been taken, because responses come in request order
+and later rounds are requested class by class. Those include every record of
+the classes before k, so the expander finishes them, reaches k and drains
+k's ring, and the held record then passes. Assertions check that a ring write
+always finds room and that a later record of a class not yet being expanded
+is held only while that class is waiting.
 
 Read buffer
 ~~~~~~~~~~~
 
 The read buffer is a 64x256 single-port macro split into NUM_CLASSES rings
-of S records, one per class. A response is written to its class's ring. The
-expander reads the ring of the hottest class that still has records to
-expand, through an output queue of two beats. When that ring is empty and the
-output queue will be empty after the current cycle, an arriving record of
-that class is passed straight to the expander and is not written. The choice
-is made at the record's first beat, and the second beat follows the first.
-Reads for the expander take the port first, and a response beat that finds
-the port busy waits in the input queue. resume_fed rises in the cycle after
-the expander takes the last beat of the resume.
+of S records, one per class. It feeds the expander through an output queue of
+two beats, from the hottest class that still has records to expand. The
+choice is made beat by beat:
+
+- A beat of the class being expanded goes straight to the output queue,
+  without being written, when that class's ring is empty, a queue place is
+  sure to be free and no ring read lands in that cycle.
+- Otherwise a first-round beat is written to its class's ring, which always
+  has room for it.
+- A later beat (record S and up of its class) is never written. It waits on
+  the link until its class is being expanded and it can pass.
+
+Writing and reading a record takes the single port four cycles, more than the
+three cycles that the expander spends on a record of three two-line entries,
+so only the first round, whose records must wait for the hotter classes, goes
+through the macro. Reads for the expander take the port first. A passed beat
+moves both ring pointers, so order is kept. resume_fed rises in the cycle
+after the expander takes the last beat of the resume.
 
 Expander and prefetch port
 --------------------------
@@ -476,11 +495,14 @@ come from the following points:
 - Each record is two beats on the link. A class of one-line regions supplies
   three lines per record, so its records, not its lines, set its time.
 - Up to 64 records are in flight for the class being expanded, which covers a
-  round trip of 100 cycles at two beats per record. The second round of a
-  class is requested only after the descriptor has arrived, so a class of
-  small records starts its second round up to about L - 2S cycles late.
+  round trip of 100 cycles at two beats per record. The second round is
+  requested only after the descriptor has arrived, so a hottest class of
+  small records can run out of first-round records before its second round
+  returns, up to about L - 2S cycles for one-line entries and L - 3S for
+  two-line ones.
 - Colder records of the first round wait in their rings, so the hottest class
-  is expanded first and its second round of records is already requested.
+  is expanded first, and later records pass from the link to the expander
+  without using the buffer's port.
 
 For the workload of 16,384 lines in 1,024 regions at L = 100 every class is
 bound by its lines, which gives about 8,330 cycles, within the required 8,400.
