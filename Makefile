@@ -80,6 +80,9 @@ equiv: $(BUILD)/ifr_a0/5_stitch.odb $(NETLIST)
 equiv-fault: $(BUILD)/ifr_a0/5_stitch.odb $(NETLIST)
 	$(call equivalence_fault,$(EQUIV_NETLIST),$(BUILD)/equiv/ifr_a0_fault)
 
+# FOUR-STATE CHECK
+include tests/xcheck/xcheck.mk
+
 # SIGN-OFF
 # CI judges the constraints on the placed DEF once the flow gives one (flow/stages.mk sets EARLY_A0 and EARLY_B0),
 # and on the netlist before that.

@@ -14,9 +14,14 @@ Reference model and cases
 -------------------------
 
 model/ifr_model.py is the model and model/gen_cases.py writes the cases into
-tests/cases. Both use the Python standard library only. We regenerate the
-cases with ``python3 model/gen_cases.py``, which is deterministic. Each case
-has five files, read with ``$readmemh``:
+tests/cases. Both use the Python standard library only. The cases depend on
+NUM_CLASSES, so the generator takes the engine's class count, and we
+regenerate the cases whenever the top's default changes::
+
+   python3 model/gen_cases.py --classes 4
+
+The output is deterministic, and every file's header repeats the command
+that wrote it. Each case has five files, read with ``$readmemh``:
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +37,8 @@ has five files, read with ``$readmemh``:
      - every prefetch of a resume of that save area, with its target
    * - NAME.info.hex
      - transfer, entry, line and eviction counts, records of each class, the
-       class bounds used and the restore bound at a latency of 100 cycles
+       class bounds used, the class count, and the restore bound at a latency
+       of 100 cycles with and without the late second round
 
 The model processes updates one at a time, which is the specified result only
 when the order does not matter. The order in which the table sees new regions
@@ -50,11 +56,13 @@ flight has been written.
      - 16,384 lines in 1,024 regions, four in every set, random line counts
        (odd ones included), L1I-only and shared lines, fillers and gaps
    * - cold
-     - 1,024 regions of 16 lines, classes 0 and 1 empty
+     - 1,024 regions of 16 lines with stamps 4 to 7, so the hottest classes
+       are empty (0 and 1 at four classes, 0 to 2 at six)
    * - odd
      - 512 regions of 15 lines and 512 of 17
    * - short
-     - 768 two-line regions in class 0 and 256 of 58 lines in class 2
+     - 768 two-line regions in class 0 and 256 of 58 lines in class 2 (class
+       1 with two classes)
    * - sparse
      - 780 one-line regions in class 0 and 244 of 52 or 64 lines in class 1
    * - medium_a, medium_b
@@ -68,11 +76,17 @@ flight has been written.
    * - sameline
      - both lanes on one line and one region in the same cycle
    * - classes_a, classes_b
-     - class entry counts 4, 5, 1, 2 and 7, 0, 8, 3
+     - class entry counts 4, 5, 1, 2, 10, 6 and 7, 0, 8, 3, 0, 11, the first
+       NUM_CLASSES of each
    * - l2_only, l1i_only, empty
      - one walk empty, or both
    * - pacer, bounds
-     - 3,000 lines, the second classified with CLASS_BOUND 1, 4, 2, 3
+     - 3,000 lines, the second classified with the first NUM_CLASSES of the
+       bounds 1, 4, 2, 3, 0, 6
+   * - packed
+     - one region in each of the last 144 sets (135 at five classes), the
+       classes taking turns from the coldest, every class a whole number of
+       records
 
 Testbench
 ---------
@@ -90,6 +104,15 @@ The bench consists of four files, listed in design.json in this order:
 - tb/ifr_tb.sv holds the engine, the clocks, the command port, the AXI4-Lite
   master and the tests.
 
+The bench sets no parameter of the engine. It takes the class count from the
+cases and compares it with the ID register (bits 11:8) after every full reset,
+so cases left from another class count fail at once with a request to
+regenerate them. Descriptor layout, save-area size, the first round of S =
+floor(32 / NUM_CLASSES) records and the CLASS_BOUND reset value and field
+mask all follow that count. We ran the bench at 4 classes and at 6, the
+latter on a copy of the top with the default changed and cases generated with
+``--classes 6``.
+
 Both clocks come from one process. clk has the period of +period_ns (1.0 ns)
 and aclk twice that, with its rising edges on clk's. The components sample at
 the rising edge. The sequential test code samples at the falling edge before
@@ -106,6 +129,10 @@ edge number. A run ends after 20 failures (+max_errors changes that), and its
 last line is BENCH PASS only when nothing failed. A watchdog of 400,000 clk
 cycles (+watchdog) ends a run that hangs.
 
+- Walk lanes: ready is low outside a save and after the lane's end-of-walk
+  transfer. With one read slot free exactly one lane is ready, so while both
+  lanes are open the lane that is ready alone must alternate from one such
+  cycle to the next.
 - Save area: the descriptor's header, counts and reserved bits, every record's
   class, entry count, unused entries and sets in ascending order, and every
   entry against the model, each exactly once. Only the records of the counts
@@ -114,10 +141,13 @@ cycles (+watchdog) ends a run that hangs.
   valid held between them, a read has last set and zero data, reads and
   writes are never outstanding together, at most 64 reads are outstanding,
   and a save completes only after its last acknowledgement.
-- Resume requests: the descriptor first, then records 0 to 7 of each class in
-  class order before any later record, the records of each class in order
+- Resume requests: the descriptor first, then records 0 to S-1 of each class
+  in class order before any later record, the records of each class in order
   without gaps, none beyond a count two cycles after the descriptor has
-  arrived, and none for a cancelled resume two cycles after the cancel.
+  arrived, none beyond the stride of 342 whatever the count, and none for a
+  cancelled resume two cycles after the cancel. Records S and up are
+  requested only after both beats of the descriptor have been taken, class
+  by class in expansion order, each class in full before the next.
   mem_rsp_ready is high for acknowledgements, for records beyond a count and
   for responses of a cancelled resume.
 - Prefetch port: a request holds until granted, each expected line is
@@ -128,14 +158,19 @@ cycles (+watchdog) ends a run that hangs.
   and cancel timing, cmd_ready low during the clear and a save and high when
   idle and during a resume, cmd_busy high during a save or resume and low
   when idle, cmd_ready rising within 16 cycles of the clear's 256.
+- AXI4-Lite: every response's code and data, a response held unchanged until
+  taken, and none without an access.
 - Counters after each run: CNT_SAVES, CNT_RESUMES, CNT_LINES, CNT_EVICTIONS,
   CNT_RECORDS_OUT, CNT_PREFETCHES and, without cancels, CNT_RECORDS_IN
   exactly. CNT_UPDATES lies between the entries and evictions of the saves
-  and their line count. LAST_SAVE_CYCLES and LAST_RESTORE_CYCLES are within one
-  cycle of the bench's own count.
+  and their line count. LAST_SAVE_CYCLES and LAST_RESTORE_CYCLES equal the
+  bench's own count from the edge that took the command to the edge at which
+  cmd_done is high.
 - Resets: walk and command ready low while rst_n is held, no AXI4-Lite address
-  taken while the clk domain is in reset, no response after aresetn for an
-  access it cut off, and scan_out zero in functional use.
+  taken while the clk domain is in reset, and no response after aresetn for
+  an access it cut off. scan_out is not checked, because it is meaningful
+  only in shift mode, and in the final netlist it shows the last flop of its
+  chain.
 
 Outputs are judged from the fifth edge of the first reset on, and the bench
 takes each rst_n as acting at its fourth low edge. A random start therefore
@@ -166,8 +201,10 @@ grants every cycle unless stated.
        held to 8,400 cycles.
      - DR-1, DR-2, R2-5
    * - +test=restore_sparse
-     - The short footprint held to 8,400 cycles, and the sparse one held to
-       the model's bound of 8,456 cycles.
+     - The short footprint held to 8,400 cycles. The sparse one is held to
+       the specification's bound plus the late start of its one-line class's
+       second round, T + (L - 2S), which is 8,456 + 84 = 8,540 cycles at
+       4 classes and 8,456 + 90 = 8,546 at 6.
      - DR-3, R2-4
    * - +test=reset_save
      - A save offered from the first cycle after reset, then rst_n while the
@@ -184,13 +221,19 @@ grants every cycle unless stated.
    * - +test=save_edges
      - Class counts that are not multiples of three, either walk empty, both
        empty, an end-of-walk transfer with and without a line, and a
-       non-default CLASS_BOUND.
+       non-default CLASS_BOUND. The two class cases are also resumed at every
+       latency from 2 to 48 cycles, so that the descriptor arrives at each
+       point of the first round. Last, a save area written by the bench whose
+       descriptor gives the last class 65,535 records must be read as 342.
      - DR-10, R2-1
    * - +test=link_stress +seed=1, +seed=2
      - 60% request ready, 30% response stalls and up to 40 extra cycles of
        latency with random walk gaps and grants. Then fast responses against
        slow grants to fill the rings, one lane only granted for 300 cycles
-       each, no grants for 200, and a save against slow acknowledgements.
+       each, and no grants for 200. Then the packed footprint saved at 4%
+       request ready, which keeps the write buffer full, so that the last
+       record of every class is still waiting to be copied when the partial
+       records are padded. Last, a save against slow acknowledgements.
      - R2-3
    * - +test=pacer
      - A paced resume at a quarter token per cycle with a burst of 24, then
@@ -206,10 +249,11 @@ grants every cycle unless stated.
      - R2-6
    * - +test=registers
      - Reset values, every field read and written, read-only registers,
-       strobes, addresses outside the map, address bits 1:0, address and data
-       in either order, a write and read in one cycle, a counter wrapping and
-       a counter written while it counts, and an access in the first cycle
-       after each reset.
+       strobes, a read and a write of every word outside the map with bready
+       and rready up to 16 aclk cycles late, address bits 1:0, address and
+       data in either order, a write and read in one cycle, a counter wrapping
+       and a counter written while it counts, and an access in the first
+       cycle after each reset.
      -
    * - +test=resets
      - Both resets at their minimum length from the start, rst_n alone in
@@ -240,9 +284,174 @@ Tolerances
   its own cycle from one that lands a cycle later, so that case is bounded
   only.
 
+Four-state check
+----------------
+
+The sign-off bench runs in two states, where an unreset register reads as a
+value. A short check in the four-state simulator covers that gap. Its bench,
+tests/xcheck/ifr_xcheck_tb.sv, starts the engine with every register and
+macro unknown, holds rst_n for 4 clk cycles and aresetn for 4 aclk cycles,
+then idles through the table clear, saves a few lines on both lanes, resumes
+them and reads the ID register. From the edge after each reset has acted (the
+third edge that samples it low) to the end, about 1,100 edges, every control
+output of the reset's domain must be 0 or 1 at every rising edge:
+
+- clk: walk_l2_ready, walk_l1i_ready, mem_req_valid, mem_req_write,
+  mem_req_last, mem_rsp_ready, pf_l0_valid, pf_l0_l1i, pf_l1_valid,
+  pf_l1_l1i, cmd_ready, cmd_busy, cmd_done, cmd_done_op and
+  cmd_done_cancelled
+- aclk: s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp,
+  s_axi_arready, s_axi_rvalid and s_axi_rresp
+
+Data outputs (addresses, data, scan_out) are not judged. ``make xcheck``
+(tests/xcheck/xcheck.mk) runs it and passes only when the simulator reports no
+error and the last line is XCHECK PASS. ``XCHECK_RTL`` names other RTL files.
+With a copy of ifr_ctrl.sv whose reset leaves cmd_done_op out, the check
+failed as it should (cmd_done_op unknown from the fourth edge until the first
+completion, 874 reports).
+
 Running the bench
 -----------------
 
 The commands for both simulators are in tools/README.rst. The bench runs in
 the two-state simulator that sign-off uses and in the four-state simulator,
 whose random start fills the macros, which is what DR-4 asks for.
+
+Results
+-------
+
+The figures below come from commit 1fde9c1 with the bench, model and cases
+of this revision, at NUM_CLASSES = 4. Each run's wall time is the simulator's
+own, and the twelve runs took 2.6 s of simulation together, within the 40 s
+allowed. Restore bounds are those of the Runs table.
+
+.. list-table:: Bench runs (sign-off bench check, 16 of 16 items passed)
+   :header-rows: 1
+
+   * - run
+     - result
+     - simulated
+     - wall time
+     - restore cycles
+   * - test=workload
+     - pass
+     - 30 us
+     - 0.12 s
+     - 8,304
+   * - test=restore_mix
+     - pass
+     - 59 us
+     - 0.39 s
+     - cold 8,336, odd 8,304
+   * - test=restore_sparse
+     - pass
+     - 60 us
+     - 0.34 s
+     - short 8,381, sparse 8,520 (bound 8,540)
+   * - test=reset_save
+     - pass
+     - 77 us
+     - 0.29 s
+     -
+   * - test=table_phases
+     - pass
+     - 17 us
+     - 0.08 s
+     -
+   * - test=save_edges
+     - pass
+     - 27 us
+     - 0.21 s
+     -
+   * - test=link_stress +seed=1
+     - pass
+     - 35 us
+     - 0.23 s
+     -
+   * - test=pacer
+     - pass
+     - 11 us
+     - 0.07 s
+     -
+   * - test=commands
+     - pass
+     - 50 us
+     - 0.34 s
+     -
+   * - test=registers
+     - pass
+     - 19 us
+     - 0.12 s
+     -
+   * - test=resets
+     - pass
+     - 47 us
+     - 0.18 s
+     -
+   * - test=link_stress +seed=2
+     - pass
+     - 35 us
+     - 0.20 s
+     -
+
+With a copy of the top whose default is 6 classes and cases generated with
+``--classes 6``, all twelve runs passed as well (workload 8,304 cycles, short
+8,390, sparse 8,526 against 8,546). The four-state check passed at both class
+counts.
+
+Coverage
+~~~~~~~~
+
+The sign-off coverage check over the twelve runs reached 99.84% of lines
+(1,256 of 1,258) and 99.82% of branches (543 of 544), against 90% each. The
+one point left is the default arm of the control's state decode
+(rtl/ifr_ctrl.sv), which only an unused state code reaches. Before this
+revision the clamp of a descriptor count above 342 was not reached either,
+and a save area written by the bench now covers it.
+
+Mutants
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+   * - default, before this revision
+     - 26 of 30
+     - 19 of 20
+   * - default
+     - 27 of 30
+     - 19 of 20
+   * - seed 2, before the new tests
+     - 27 of 30
+     - 17 of 20
+   * - seed 2
+     - 29 of 30
+     - 19 of 20
+
+The new tests came from survivors: the latency sweep of save_edges (first-round
+limit of a class when the descriptor arrives mid-round), the AXI4-Lite address
+scan with late ready (an aliased register decode and a read response that did
+not wait for rready), the lane-turn check (a turn that never passed) and the
+packed save (padding that shifted a complete record still waiting to be
+copied). These survivors remain, none of which changes a specified output:
+
+- rtl/ifr_wbuf.sv, write_turn stuck at 0. The link side then always wins the
+  port. Every record is still written once and in order, and only the timing
+  of the writes changes, which the specification does not bound.
+- rtl/ifr_pacer.sv, an allowance of 3 in place of 2. The expander reads only
+  whether the allowance is zero and its upper bit, and spends at most 2.
+- rtl/ifr_coalesce.sv, waiting >= window stuck at 0. scripts/slot_states.py
+  searches the slot accounting (phase, pending updates, new regions in the
+  intake register) and reaches 20 states, in none of which waiting exceeds
+  the window, so the other arm gives the same result. With one line taken
+  beyond the free slots (``--extra 1``) it fails, as it should.
+- rtl/ifr_table.sv, reset value of clear_set. clear_start always loads 0
+  before clear_busy rises, and the set counter is used only while it is high.
+- rtl/ifr_clock_gate.sv in the expander's current-record gate, clock
+  inverted. The register then loads at the falling edge, and it is read only
+  once current_left has changed at the next rising edge.
+- rtl/ifr_axil.sv, s_axi_rdata loaded at the end of a write. The port shows
+  it only while s_axi_rvalid is low, where the interface defines no value.

@@ -2,14 +2,13 @@
 import argparse
 import sys
 
-NUM_CLASSES = 4
 SETS = 256
 WAYS = 4
 LINES_PER_REGION = 64
 CLASS_STRIDE = 342
 ENTRIES_PER_RECORD = 3
 DESC_CLASS = 7
-FIRST_ROUND = 32 // NUM_CLASSES
+RING_RECORDS = 32
 
 LINE_MASK = (1 << 46) - 1
 REGION_MASK = (1 << 40) - 1
@@ -17,8 +16,17 @@ MAP_MASK = (1 << 128) - 1
 ENTRY_BITS = 168
 
 
-def reset_bounds(num_classes=NUM_CLASSES):
+def reset_bounds(num_classes):
     return [8 * (c + 1) // num_classes - 1 for c in range(num_classes)]
+
+
+def class_stamps(bounds, cls):
+    """Stamps that the bounds put into class cls."""
+    return [stamp for stamp in range(8) if class_of(stamp, bounds) == cls]
+
+
+def first_round(num_classes):
+    return RING_RECORDS // num_classes
 
 
 def bounds_word(bounds):
@@ -232,17 +240,17 @@ def parse_record(word):
     return cls, entries
 
 
-def parse_descriptor(word):
+def parse_descriptor(word, num_classes):
     if word & 0xFF != DESC_CLASS:
         raise ValueError("not a descriptor")
-    return [(word >> (16 + 16 * c)) & 0xFFFF for c in range(NUM_CLASSES)]
+    return [(word >> (16 + 16 * c)) & 0xFFFF for c in range(num_classes)]
 
 
-def prefetches(image, base):
+def prefetches(image, base, num_classes):
     """Prefetches of a save area, in expansion order: (line address, toward the L1I)."""
-    counts = parse_descriptor(image[base & LINE_MASK])
+    counts = parse_descriptor(image[base & LINE_MASK], num_classes)
     out = []
-    for cls in range(NUM_CLASSES):
+    for cls in range(num_classes):
         for k in range(counts[cls]):
             _, entries = parse_record(image[record_addr(base, cls, k)])
             for region, bits in entries:
@@ -253,10 +261,10 @@ def prefetches(image, base):
     return out
 
 
-def class_lines(image, base):
-    counts = parse_descriptor(image[base & LINE_MASK])
+def class_lines(image, base, num_classes):
+    counts = parse_descriptor(image[base & LINE_MASK], num_classes)
     lines = []
-    for cls in range(NUM_CLASSES):
+    for cls in range(num_classes):
         total = 0
         for k in range(counts[cls]):
             _, entries = parse_record(image[record_addr(base, cls, k)])
@@ -271,18 +279,27 @@ def restore_bound(lines, records, latency):
     return latency + 4 + sum(max((n + 1) // 2, 2 * r) for n, r in zip(lines, records)) + 30
 
 
+def late_round_allowance(latency, num_classes):
+    """How late the second round of a class of small records may start."""
+    return latency - 2 * first_round(num_classes)
+
+
 # SUMMARY OF A CASE
 
 class Result:
-    def __init__(self, lanes, bounds=None, base=0, latency=100, check_order=True):
-        self.bounds = bounds or reset_bounds()
+    def __init__(self, lanes, num_classes, bounds=None, base=0, latency=100, check_order=True):
+        self.num_classes = num_classes
+        self.bounds = bounds or reset_bounds(num_classes)
+        if len(self.bounds) != num_classes:
+            raise ValueError("one bound is needed for each class")
         self.table = fold(lanes, check_order)
         self.streams = unload(self.table, self.bounds)
         self.records = pack(self.streams)
         self.image = save_image(base, self.records)
-        self.prefetches = prefetches(self.image, base)
-        self.class_lines, self.counts = class_lines(self.image, base)
+        self.prefetches = prefetches(self.image, base, num_classes)
+        self.class_lines, self.counts = class_lines(self.image, base, num_classes)
         self.bound = restore_bound(self.class_lines, self.counts, latency)
+        self.late_bound = self.bound + late_round_allowance(latency, num_classes)
         self.lines_taken = lines_taken(lanes)
 
 
@@ -290,6 +307,7 @@ def main():
     parser = argparse.ArgumentParser(description="Fold a footprint given as walk files and print its records.")
     parser.add_argument("lane0", help="lane 0 walk file as written by gen_cases.py")
     parser.add_argument("lane1", help="lane 1 walk file")
+    parser.add_argument("--classes", type=int, required=True, choices=range(2, 7), help="NUM_CLASSES of the engine")
     parser.add_argument("--latency", type=int, default=100)
     args = parser.parse_args()
 
@@ -306,13 +324,14 @@ def main():
                                        word & LINE_MASK, word >> 52 & 0xFF))
         lanes.append(stream)
 
-    result = Result(lanes, latency=args.latency)
-    for cls in range(NUM_CLASSES):
+    result = Result(lanes, args.classes, latency=args.latency)
+    for cls in range(args.classes):
         print(f"class {cls}: {len(result.streams[cls])} entries, {result.counts[cls]} records, "
               f"{result.class_lines[cls]} lines")
     print(f"evictions {result.table.evictions}")
     print(f"prefetches {len(result.prefetches)}")
-    print(f"restore bound {result.bound} cycles at latency {args.latency}")
+    print(f"restore bound {result.bound} cycles at latency {args.latency}, "
+          f"{result.late_bound} with a late second round")
     return 0
 
 

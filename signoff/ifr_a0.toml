@@ -63,3 +63,9 @@ scheme = "synchroniser"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken into its domain by a two-flop synchronizer"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "ifr_ctrl"
+text = ["default: begin"]
+reason = "the state register holds only its nine named codes, so the default arm that returns an unused code to IDLE is never taken"
