@@ -345,9 +345,13 @@ assertions only.
 
 On a resume the engine first requests the descriptor, then records 0 to S-1
 of every class in class order, where S = floor(32 / NUM_CLASSES). These make
-up the first round. Once the descriptor has arrived it requests records S and
-up of every class whose count exceeds S, class by class in expansion order,
-while fewer than 64 reads are outstanding in all. It moves to the next class
+up the first round. Until the descriptor's first beat arrives, the engine goes
+on with records S, S+1 and so on of class 0 while fewer than 50 reads are
+outstanding, as many as the response link returns in a round trip of 100
+cycles. Once the descriptor has arrived it requests the remaining records S
+and up of every class whose count exceeds S, class by class in expansion
+order, starting in class 0 after its last early request, while fewer than 64
+reads are outstanding in all. It moves to the next class
 as soon as every record of the current one has been requested, without
 waiting for the expander, so a class switch costs no round trip.
 
@@ -357,16 +361,20 @@ are dropped. It is low for a record that the read buffer cannot take yet: a
 later record of the class being expanded while the expander is busy, a later
 record of a class that is not yet being expanded, or any kept record that
 finds the buffer's two-beat input queue full. Records requested beyond a
-class's count (in the first round, before the descriptor is known) are
-dropped on arrival. Once the descriptor's first beat is in, a first-round
-request beyond a count is skipped, and descriptor counts above 342 are held
-to 342. The limit of 64 outstanding reads holds for every read, dropped ones
+class's count (in the first round and among class 0's early requests, before
+the descriptor is known) are dropped on arrival. Once the descriptor's first
+beat is in, no request goes beyond a count: a first-round request beyond one
+is skipped, and class 0's early requests stop. Descriptor counts above 342 are
+held to 342. The limit of 64 outstanding reads holds for every read, dropped ones
 included.
 
 Holding records back cannot deadlock. A first-round record always finds
 room in its ring, so only a later record of some class k is held. Every
 response ahead of it has been taken, because responses come in request order
-and later rounds are requested class by class. Those include every record of
+and later rounds are requested class by class. Class 0's early requests are
+the start of its later round and follow the whole first round, so a kept one
+is a record of the first class expanded, behind nothing but the descriptor
+and the first round, and a dropped one is never held. Those include every record of
 the classes before k, so the expander finishes them, reaches k and drains
 k's ring, and the held record then passes. Assertions check that a ring write
 always finds room and that a later record of a class not yet being expanded
@@ -495,11 +503,13 @@ come from the following points:
 - Each record is two beats on the link. A class of one-line regions supplies
   three lines per record, so its records, not its lines, set its time.
 - Up to 64 records are in flight for the class being expanded, which covers a
-  round trip of 100 cycles at two beats per record. The second round is
-  requested only after the descriptor has arrived, so a hottest class of
-  small records can run out of first-round records before its second round
-  returns, up to about L - 2S cycles for one-line entries and L - 3S for
-  two-line ones.
+  round trip of 100 cycles at two beats per record. Class 0's later records are requested before the
+  descriptor has arrived, but they return behind the colder classes' first
+  round, so a class 0 of small records can still run out for about
+  2S(NUM_CLASSES - 1) cycles with one-line entries and 2S(NUM_CLASSES - 1) - S
+  with two-line ones (50 and 45 at six classes). When class 0 holds S records
+  or fewer, the next class's second round is requested only after the
+  descriptor, and that class can wait up to L - 2S or L - 3S cycles.
 - Colder records of the first round wait in their rings, so the hottest class
   is expanded first, and later records pass from the link to the expander
   without using the buffer's port.

@@ -65,6 +65,10 @@ module ifr_mem_if
   localparam int WRITES_W = $clog2(CLASS_STRIDE * NUM_CLASSES + 2);
   localparam logic [BEATS_W-1:0] READ_CAP = 8'd126;   // fewer than 64 reads outstanding
 
+  // Reads ahead of the counts stop at 50 outstanding, as many as the response link returns in a round trip of
+  // 100 cycles. More would gain nothing and, with class 0 empty, would only delay the next class.
+  localparam logic [BEATS_W-1:0] AHEAD_CAP = 8'd98;
+
   typedef logic [OFFSET_W-1:0] offset_t;
   typedef logic [INDEX_W-1:0]  index_t;
 
@@ -253,7 +257,7 @@ module ifr_mem_if
     case (req_state)
       REQ_DESC:   read_want = read_room;
       REQ_FIRST:  read_want = read_room && !first_skip;
-      REQ_SECOND: read_want = read_room && desc_done && ask_active;
+      REQ_SECOND: read_want = desc_done ? read_room && ask_active : !counts_known && read_beats <= AHEAD_CAP;
       default:    read_want = 1'b0;
     endcase
   end
@@ -340,19 +344,28 @@ module ifr_mem_if
   logic [CLASS_W:0]   first_after;
   logic [CLASS_W:0]   second_start;
   logic [CLASS_W:0]   second_after;
+  index_t             hot_limit;     // end of class 0's later records on the link
+  logic               hot_second;    // class 0 has later records on the link
+  index_t             cur_reach;
+  logic [NUM_CLASSES-1:0] has_second;
 
+  assign has_second = {beyond_ring[NUM_CLASSES-1:1], hot_second};
   assign first_start = lowest(has_first);
   assign first_after = lowest(has_first & above(cur_class));
-  assign second_start = lowest(beyond_ring);
-  assign second_after = lowest(beyond_ring & above(cur_class));
+  assign second_start = lowest(has_second);
+  assign second_after = lowest(has_second & above(cur_class));
 
   always_comb begin
     cur_count = '0;
     cur_limit = '0;
+    cur_reach = hot_limit;
     for (int c = 0; c < NUM_CLASSES; c++) begin
       if (cur_class == CLASS_W'(c)) begin
         cur_count = count[c];
         cur_limit = first_limit[c];
+      end
+      if (c > 0 && cur_class == CLASS_W'(c)) begin
+        cur_reach = count[c];
       end
     end
   end
@@ -366,7 +379,7 @@ module ifr_mem_if
     found = '0;
     if (cur_state == CUR_FIRST && cur_index + 1'b1 < index_t'(cur_limit)) begin
       step_index = cur_index + 1'b1;
-    end else if (cur_state == CUR_SECOND && cur_index + 1'b1 < cur_count) begin
+    end else if (cur_state == CUR_SECOND && cur_index + 1'b1 < cur_reach) begin
       step_index = cur_index + 1'b1;
     end else if (cur_state == CUR_DESC || cur_state == CUR_FIRST) begin
       found = cur_state == CUR_DESC ? first_start : first_after;
@@ -421,8 +434,8 @@ module ifr_mem_if
   assign take_drop = accept && dropping;
   assign take_read = accept && reading;
   assign take_ack = accept && !dropping && !reading;
-  assign cur_keeps = cur_state == CUR_SECOND || (cur_state == CUR_FIRST && cur_index < cur_count);
-  assign step_keeps = step_state == CUR_SECOND || (step_state == CUR_FIRST && step_index < step_count);
+  assign cur_keeps = (cur_state == CUR_FIRST || cur_state == CUR_SECOND) && cur_index < cur_count;
+  assign step_keeps = (step_state == CUR_FIRST || step_state == CUR_SECOND) && step_index < step_count;
   assign keep_now = reading && cur_keeps;
 
   // The beat after a first beat belongs to the same record. The record after a second beat was stepped to in the
@@ -586,25 +599,40 @@ module ifr_mem_if
   // SECOND ROUND
   // The second round runs through the classes in expansion order without waiting for the expander, so the next
   // class's records are already in flight when it starts. The read buffer holds them back on the link until then.
+  // Class 0's records are asked for from the end of the first round on, before the counts are known, so that a
+  // hottest class of short entries does not run dry while the descriptor makes its trip. Those beyond the count
+  // are dropped on arrival.
+  logic ask_hot;   // class 0 still has records to ask for
+
   assign ask_after = lowest(beyond_ring & above(ask_class));
-  assign ask_move = request_go && req_state == REQ_SECOND && next_index + 1'b1 == ask_count;
+  assign ask_move = request_go && req_state == REQ_SECOND && desc_done && next_index + 1'b1 == ask_count;
+  assign ask_hot = next_index < count[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
       ask_active <= 1'b0;
+      hot_second <= 1'b0;
     end else if (counts_fresh) begin
-      ask_active <= second_start[CLASS_W];
+      ask_active <= ask_hot || ask_after[CLASS_W];
+      hot_second <= ask_hot || next_index != index_t'(RING);
     end else if (ask_move) begin
       ask_active <= ask_after[CLASS_W];
     end
   end
 
+  // The cursor reads hot_limit only once hot_second is set, from the cycle after the counts on.
   always_ff @(posedge clk) begin
     if (counts_fresh) begin
-      ask_class <= second_start[CLASS_W-1:0];
+      hot_limit <= ask_hot ? count[0] : next_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resume_start) begin
+      ask_class <= '0;
       next_index <= index_t'(RING);
-      next_offset <= stream_base(second_start[CLASS_W-1:0]) + offset_t'(RING);
-    end else if (ask_move) begin
+      next_offset <= stream_base('0) + offset_t'(RING);
+    end else if ((counts_fresh && !ask_hot) || ask_move) begin
       ask_class <= ask_after[CLASS_W-1:0];
       next_index <= index_t'(RING);
       next_offset <= stream_base(ask_after[CLASS_W-1:0]) + offset_t'(RING);
@@ -715,5 +743,8 @@ module ifr_mem_if
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) mem_req_valid && !mem_req_ready |=> mem_req_valid);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load_read |-> read_beats <= READ_CAP);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) counts_fresh |-> !desc_done);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) counts_fresh |-> ask_class == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   load_read && req_state == REQ_SECOND |-> next_index < index_t'(CLASS_STRIDE));
 
 endmodule
