@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := synth
 
-NUM_CLASSES ?= 4
+NUM_CLASSES ?= 6
 THREADS ?= 8
 BUILD := build
 

@@ -43,8 +43,8 @@ Memory link
   can take them, and a record of the next class can wait for the rest of the
   current class. Up to 64 records can be outstanding, so the memory side must
   be able to hold that many responses or stall requests with mem_req_ready.
-- A save area takes 1 + 342 x NUM_CLASSES lines of 64 bytes (1,369 lines, or
-  87,616 bytes, at four classes).
+- A save area takes 1 + 342 x NUM_CLASSES lines of 64 bytes (2,053 lines, or
+  131,392 bytes, at six classes).
 
 Placement and pins
 ------------------

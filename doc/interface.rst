@@ -20,7 +20,7 @@ Parameter
      - effect
    * - NUM_CLASSES
      - 2 to 6
-     - 4
+     - 6
      - recency classes, record buffers, save-area size and read-buffer rings
 
 Clocks, resets and test
@@ -360,7 +360,7 @@ the clk domain is in reset.
      - 32
    * - s_axi_wstrb
      - in
-     - 4
+     - 6
    * - s_axi_bvalid, s_axi_bready
      - out, in
      - 1
@@ -414,7 +414,7 @@ Registers
      - RW
      - spread
      - 3-bit stamp bound of class c at [3c+2:3c], c < NUM_CLASSES; reset
-       8(c+1)/NUM_CLASSES - 1 (0x0000_0F59 for 4 classes: 1, 3, 5, 7)
+       8(c+1)/NUM_CLASSES - 1 (0x0003_D8C8 for six classes: 0, 1, 3, 4, 5, 7)
    * - 0x10
      - PACE_RATE
      - RW

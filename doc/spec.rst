@@ -118,7 +118,7 @@ descriptor is read. A save area spans 1 + 342 x NUM_CLASSES lines.
 Recency classes
 ---------------
 
-NUM_CLASSES (2 to 6, 4 in this build) sets the number of classes. Class 0 is
+NUM_CLASSES (2 to 6, 6 in this build) sets the number of classes. Class 0 is
 the hottest. The CLASS_BOUND register holds a 3-bit bound for each class. An
 entry goes to the lowest class c whose bound is at least the entry's stamp, and
 to the last class when no bound is. The reset bounds spread the eight stamp

@@ -2,7 +2,7 @@
 module ifr_engine
   import ifr_pkg::*;
 #(
-  parameter int NUM_CLASSES = 4
+  parameter int NUM_CLASSES = 6
 ) (
   // CLOCKS AND RESETS
   input  logic                   clk,
