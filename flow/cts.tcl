@@ -55,8 +55,14 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Port registers must be clocked within 30 ps of the mean arrival. Without a
+# bound, the tree spread its registers over about 40 ps once it was legalized
+# and timed, so its skew and the reserve it keeps for routing are capped.
+set clock_max_skew 25.0               ;# ps, the tree's skew and its routing reserve
+
 repair_clock_inverters
-set cts_args [list -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels -repair_clock_nets]
+set cts_args [list -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels -repair_clock_nets \
+  -max_skew $clock_max_skew]
 if {[info exists ::env(CTS_ARGS)]} {
   lappend cts_args {*}$::env(CTS_ARGS)
 }

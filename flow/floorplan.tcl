@@ -25,20 +25,17 @@ set buffers [dict get $macros buffers]
 # Way columns are mirrored in pairs so that every pin edge faces a spine:
 # way 0 (MY) | spine A | way 1 (R0) way 2 (MY) | spine B | way 3 (R0).
 # The write buffer faces the link channel west of it and the read buffer faces
-# the east logic, back to back at the north edge.
+# the east channel, back to back at the north edge.
 set site [to_dbu $site_width]
 proc snap_up {value} { return [expr {(($value + $::site - 1) / $::site) * $::site}] }
 
 set tag_width [[[dict get $tags 0] getMaster] getWidth]
 set map_height [[[dict get $maps 0] getMaster] getHeight]
 set column_gaps [list [to_dbu $spine_width] [to_dbu $macro_gap] [to_dbu $spine_width] [to_dbu $link_channel_width]]
-# columns start on a row that is also an M4 track, clear of the south edge
-set row [to_dbu $row_height]
+# Columns stand on the first M4 track above the south core edge. It lies less
+# than a row above the edge, so no row runs under them.
 set track [to_dbu 0.048]
-set y [to_dbu $core_bottom]
-while {$y < [to_dbu [expr {$core_bottom + $edge_clearance}]] || $y % $track != 0} {
-  incr y $row
-}
+set y [expr {(([to_dbu $core_bottom] + $track - 1) / $track) * $track}]
 set x [to_dbu [expr {$strip_width + $west_logic_width}]]
 set placements {}
 foreach way {0 1 2 3} orient {MY R0 MY R0} gap $column_gaps {
@@ -48,11 +45,17 @@ foreach way {0 1 2 3} orient {MY R0 MY R0} gap $column_gaps {
   set column_x($way) $x
   set x [expr {$x + $tag_width + $gap}]
 }
+
 set buffer_width [[[dict get $buffers write] getMaster] getWidth]
 set buffer_height [[[dict get $buffers write] getMaster] getHeight]
 set buffer_y [expr {[to_dbu $core_top] - $buffer_height}]
 set write_x [snap_up $x]
 set read_x [snap_up [expr {$write_x + $buffer_width + [to_dbu $macro_gap]}]]
+# The east channel takes what is left, and needs rows wide enough for taps.
+set east_channel [expr {[to_dbu [expr {$outline_width - $core_side}]] - $read_x - $buffer_width}]
+if {$east_channel < [to_dbu [expr {$edge_clearance + $macro_halo}]]} {
+  error "the east channel is [to_um $east_channel] um, too narrow for tapped rows"
+}
 lappend placements [dict get $buffers write] $write_x $buffer_y R0
 lappend placements [dict get $buffers read] $read_x $buffer_y MY
 
@@ -71,7 +74,10 @@ set corner [to_dbu $pin_corner_margin]
 set strip [to_dbu $strip_width]
 set tech [$db getTech]
 
-proc track_slots {layer_name axis low high} {
+proc track_slots {layer_name axis low high {every ""}} {
+  if {$every eq ""} {
+    set every $::pin_pitch_tracks
+  }
   set layer [$::tech findLayer $layer_name]
   set grid [$::block findTrackGrid $layer]
   set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
@@ -83,7 +89,7 @@ proc track_slots {layer_name axis low high} {
     if {$chip < $low || $chip > $high} {
       continue
     }
-    if {$count % $::pin_pitch_tracks == 0} {
+    if {$count % $every == 0} {
       lappend slots $chip
     }
     incr count
@@ -105,11 +111,36 @@ proc clear_of_straps {x} {
   return 1
 }
 
+# A south pin under a column would have to climb over it, so the columns and
+# their halos keep the south edge free.
+set halo [to_dbu $macro_halo]
+proc under_column {x} {
+  global column_x tag_width halo
+  foreach way {0 1 2 3} {
+    if {$x >= $column_x($way) - $halo && $x <= $column_x($way) + $tag_width + $halo} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The tracks between the slots are kept for a group that needs them.
 set free(north) {}
 set free(south) {}
+set between(north) {}
 foreach x [track_slots M5 x [expr {$strip + $corner}] [expr {$outline - $corner}]] {
-  if {[clear_of_straps $x]} {
-    lappend free(north) $x
+  set on_grid($x) 1
+}
+foreach x [track_slots M5 x [expr {$strip + $corner}] [expr {$outline - $corner}] 1] {
+  if {![clear_of_straps $x]} {
+    continue
+  }
+  if {![info exists on_grid($x)]} {
+    lappend between(north) $x
+    continue
+  }
+  lappend free(north) $x
+  if {![under_column $x]} {
     lappend free(south) $x
   }
 }
@@ -191,6 +222,34 @@ proc spread {count slots} {
   }
   return $indices
 }
+# A group that does not fit over its span takes the free slots nearest to it,
+# or only those below it.
+proc place_over {side names low high {grow both}} {
+  global free
+  set inside 0
+  set below {}
+  set above {}
+  foreach slot [lsort -integer $free($side)] {
+    if {$slot < $low} {
+      set below [linsert $below 0 $slot]
+    } elseif {$slot > $high} {
+      lappend above $slot
+    } else {
+      incr inside
+    }
+  }
+  while {$inside < [llength $names] && [llength $below] + ($grow eq "down" ? 0 : [llength $above]) > 0} {
+    if {[llength $above] == 0 || $grow eq "down" || ([llength $below] > 0 && $low - [lindex $below 0] <= [lindex $above 0] - $high)} {
+      set low [lindex $below 0]
+      set below [lrange $below 1 end]
+    } else {
+      set high [lindex $above 0]
+      set above [lrange $above 1 end]
+    }
+    incr inside
+  }
+  place_group $side $names $low $high
+}
 proc place_near {side name target} {
   global free
   set best {}
@@ -204,24 +263,36 @@ proc place_near {side name target} {
 
 set table_west $column_x(0)
 set table_east [expr {$column_x(3) + $tag_width}]
-set east_logic [expr {$read_x + $buffer_width}]
+set read_east [expr {$read_x + $buffer_width}]
 
-# north: intake over the table, each link bus over the channel its buffer faces
+# north: each link bus over the channel its buffer faces, then the intake over
+# the table. The request bus spills west over the intake band, where its wires
+# reach the channel through rows. The response bus could spill only over the
+# read buffer, and its wires then crowd the corner of the buffer on their way
+# into the channel, so it takes every track over the channel first.
+place_over north [ports_matching {^mem_req_}] $table_east $write_x down
+foreach x $between(north) {
+  if {$x > $read_east} {
+    lappend free(north) $x
+  }
+}
+set free(north) [lsort -integer $free(north)]
+place_over north [concat [ports_matching {^mem_rsp_}] [ports_matching {^pace_}]] $read_east [expr {$outline - $corner}]
 place_group north [ports_matching {^walk_}] $table_west $table_east
-place_group north [ports_matching {^mem_req_}] $table_east $write_x
-place_group north [concat [ports_matching {^mem_rsp_}] [ports_matching {^pace_}]] $east_logic [expr {$outline - $corner}]
 
-# east and west
-place_group east [ports_matching {^pf_}] 0 $top
+# east: the prefetch port under the read buffer, in one block so that each
+# late grant stays near its lane; west: the whole edge
+set east_middle [expr {($buffer_y - $halo) / 2}]
+place_over east [ports_matching {^pf_}] $east_middle $east_middle
 place_group west [concat [ports_matching {^aclk$}] [ports_matching {^aresetn$}] [ports_matching {^s_axi_}]] 0 $top
 
-# south: clock and test controls under the table, commands under the link channel,
-# one scan pair under each chain's share of the core
-set table_middle [expr {($column_x(1) + $tag_width + $column_x(2)) / 2}]
-place_near south clk $table_middle
-place_near south rst_n $table_middle
-place_near south scan_en $table_middle
-place_near south test_mode $table_middle
+# south: clock and test controls under spine B, commands under the link
+# channel and the buffers, one scan pair under each chain's share of the core
+set spine_middle [expr {($column_x(2) + $tag_width + $column_x(3)) / 2}]
+place_near south clk $spine_middle
+place_near south rst_n $spine_middle
+place_near south scan_en $spine_middle
+place_near south test_mode $spine_middle
 place_group south [ports_matching {^cmd_}] $table_east $read_x
 set stripe [expr {($outline - $strip) / ($scan_chains - 1)}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

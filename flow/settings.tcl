@@ -24,7 +24,7 @@ if {$revision ni {A0 B0}} {
 # OUTLINE
 # The A0 frame is the chip frame. B0 gives up the west strip and takes its
 # origin at its own west edge, so a chip x is a B0 x plus the strip.
-set outline_width 259.2
+set outline_width 233.28
 set outline_height [expr {$outline_width / 1.6}]
 set strip_width [expr {$outline_width / 20.0}]
 set frame_shift [expr {$revision eq "B0" ? $strip_width : 0.0}]
@@ -33,23 +33,31 @@ set die_height $outline_height
 set site_width 0.054
 set row_height 0.27
 # The core keeps the grid off the die edges, where its shapes would become
-# supply pins. Its north edge lies on both the row and the M4 track grid
-# (2.16 um), so that the buffers flush with it keep their pins on tracks.
+# supply pins. Its north edge is the highest point at least a row below the
+# die edge where rows (0.27 um) and M4 tracks (0.048 um) meet, every 2.16 um,
+# so that the buffers flush with it keep their pins on tracks.
 set core_side 0.108
 set core_bottom $row_height
-set core_top [expr {$die_height - 2.16}]
+set track_row_step 2.16
+proc core_top_of {height} {
+  global row_height track_row_step
+  return [expr {floor(($height - $row_height) / $track_row_step + 1e-6) * $track_row_step}]
+}
+set core_top [core_top_of $die_height]
 
 # MACRO PLACEMENT (chip frame, um)
 set macro_halo 1.08
 set macro_grid_halo 0.54
-set west_logic_width 17.28            ;# AXI4-Lite, registers, reset synchronizers
+set west_logic_width 15.66            ;# AXI4-Lite, registers, reset synchronizers, 14 um rows in B0
 set spine_width 16.2                  ;# slices of two ways
-set link_channel_width 31.32          ;# mem_req_ pins, unloader and packing buffers
+set link_channel_width 16.2           ;# write buffer pins and mem_req_ registers, rows as wide as a spine's
 set edge_clearance 14.0               ;# rows narrower than this beside a macro get no taps
 # Abutting macros leave the router no room between the pins at one edge and the
-# obstruction of the next, so neighbours keep these gaps (20 sites, 20 M4 tracks).
-set macro_gap 1.08
-set macro_stack_gap 0.96
+# obstruction of the next, so neighbours keep these gaps. A tag stands 2.16 um
+# (45 M4 tracks) above its map, because the wires that cross a column between
+# the spines crowded the pin edges at a narrower junction.
+set macro_gap 1.08                    ;# 20 sites
+set macro_stack_gap 2.16
 
 # PINS
 set pin_length 0.24
@@ -60,7 +68,7 @@ set pin_strap_clearance 0.1
 
 # POWER GRID
 set supply_pin_layer M9
-set cell_strap_pitch 12.96            ;# vertical pitches divide the strip, so B0 keeps A0's chip x
+set cell_strap_pitch 11.664           ;# vertical pitches divide the strip, so B0 keeps A0's chip x
 set m5_cell_strap {width 0.12 offset 3.24}
 set m5_macro_strap {width 0.12 pitch 4.32 offset 2.3}
 set m6_strap {width 0.288 pitch 5.4 offset 0.513}

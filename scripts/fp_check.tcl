@@ -22,7 +22,11 @@ judge "outline width" "$outline_width um" "multiple of $step um" \
   [expr {abs($width_steps - round($width_steps)) < 1e-6}]
 judge "outline aspect" [format %.3f [expr {$outline_width / $outline_height}]] 1.600 \
   [expr {abs($outline_width / $outline_height - 1.6) < 1e-6}]
-judge "strip" [format "%.2f um" $strip_width] "W/20" [expr {abs($strip_width * 20 - $outline_width) < 1e-6}]
+judge "strip" [format "%.3f um" $strip_width] "W/20" [expr {abs($strip_width * 20 - $outline_width) < 1e-6}]
+# B0 keeps A0's vertical straps only if the strip is a whole number of their pitch.
+set strap_periods [expr {$strip_width / $cell_strap_pitch}]
+judge "vertical strap pitch" [format "%.3f um" $cell_strap_pitch] "divides the strip" \
+  [expr {abs($strap_periods - round($strap_periods)) < 1e-6}]
 set die [$block getDieArea]
 set expected_width [expr {$revision eq "B0" ? $outline_width - $strip_width : $outline_width}]
 judge "die" "[to_um [$die dx]] x [to_um [$die dy]] um" [format "%.2f x %.2f um" $expected_width $outline_height] \
@@ -90,7 +94,7 @@ set limit [expr {$revision eq "A0" ? 50.0 : 56.0}]
 judge "utilization" [format %.1f%% $utilization] "at most $limit%" [expr {$utilization <= $limit}]
 if {$revision eq "A0"} {
   set narrower [expr {$outline_width - $step}]
-  set narrower_core [expr {($narrower - 2 * $core_side) * ($narrower / 1.6 - 2.16 - $core_bottom) * $dbu * $dbu}]
+  set narrower_core [expr {($narrower - 2 * $core_side) * ([core_top_of [expr {$narrower / 1.6}]] - $core_bottom) * $dbu * $dbu}]
   puts [format "note: an outline one step narrower (%.2f um) would be at %.1f%%" $narrower [expr {100.0 * $used / $narrower_core}]]
 }
 
@@ -112,7 +116,9 @@ proc edge_gaps {box} {
 
 # Each macro edge is flush with the core edge or at least the tap clearance
 # away, lies on the site grid in the chip frame, keeps its pins on M4 tracks
-# and faces a channel of rows with its pin edge.
+# and faces a channel of rows with its pin edge. An edge less than a row from
+# the core edge counts as flush, since no row fits beside it.
+set row [to_dbu $row_height]
 set all_macros {}
 foreach role {tags maps} {
   dict for {way inst} [dict get $macros $role] {
@@ -127,7 +133,7 @@ foreach inst $all_macros {
   set box [$inst getBBox]
   set problems {}
   foreach gap [edge_gaps $box] side {west south east north} {
-    if {$gap > 0 && $gap < $clearance} {
+    if {$gap >= $row && $gap < $clearance} {
       lappend problems "[to_um $gap] um from the $side core edge"
     }
   }
@@ -181,6 +187,9 @@ foreach way {0 1 2 3} orient {MY R0 MY R0} {
   set stack_gap [expr {[[$tag getBBox] yMin] - [[$map getBBox] yMax]}]
   if {[[$tag getBBox] xMin] != [[$map getBBox] xMin] || $stack_gap < 0 || $stack_gap > [to_dbu 2.16]} {
     lappend problems "way $way has its tag not on its map"
+  }
+  if {[[$map getBBox] yMin] - [$core yMin] >= $row} {
+    lappend problems "way $way stands [to_um [expr {[[$map getBBox] yMin] - [$core yMin]}]] um above the south core edge"
   }
 }
 foreach way {0 1 2} {
