@@ -727,7 +727,10 @@ The floorplan follows the data flow from north to south and west to east.
 - The intake band runs above the columns, under the walk_ pins.
 - The write and read buffers sit at the north edge under the mem_ pins, with
   the unloader and packer below the write buffer, and the expander, pacer and
-  prefetch port registers to the east under the pf_ pins.
+  prefetch port registers under the buffers toward the east edge, beside the
+  pf_ pins. The mem_req_ pins lie above the link channel west of the write
+  buffer, and the mem_rsp_ and pace_ pins above the channel east of the read
+  buffer, on every M5 track there.
 - cmd_, clk, rst_n and the test pins are on the south edge, east of the strip.
 
 Sizes
@@ -736,11 +739,18 @@ Sizes
 The macros take 11,539 um2 (four 16.72 x 42.0, four 16.72 x 84.0 and two
 33.25 x 46.8). The width W is a multiple of 8.64 um, so that the strip W/20 is
 a whole number of 0.054 um sites and 0.048 um M5 tracks, and the height W/1.6
-falls on the row grid. The first outline is 259.2 x 162.0 um (41,990 um2).
-Utilization counts standard cells, taps and macros over the core. A0 is sized
-to 50% at RTL freeze on the placed, scan-inserted netlist, and held to 53.2%
-(0.95 x 56%) after the tree and repair, so that B0, with 95% of A0's core,
-stays at or below 56%. B0's outline is A0's less the strip, 1.52:1.
+falls on the row grid. Utilization counts standard cells, taps and macros
+over the core. A0 is sized to 50% at RTL freeze on the placed, scan-inserted
+netlist, and held to 53.2% (0.95 x 56%) after the tree and repair, so that
+B0, with 95% of A0's core, stays at or below 56%. The first outline was
+259.2 x 162.0 um, on which the six-class netlist placed at 40.2%. The
+smallest width at or below 50% is 233.28 um, so A0 is 233.28 x 145.8 um with a
+strip of 11.664 um, and B0 is 221.616 x 145.8 um, 1.52:1.
+
+The way columns stand flush on the south core edge, with each tag macro
+2.16 um above its map macro, and the buffers flush with the north core edge.
+The vertical strap pitch equals the strip width, so that every strap of B0
+lies at A0's chip x.
 
 Power
 ~~~~~
