@@ -102,6 +102,30 @@ signoff-early-a0: $(EARLY_A0)
 signoff-early-b0: $(EARLY_B0)
 	signoff run signoff/ifr_b0.toml -j $(THREADS) --early $(EARLY_B0) --out $(BUILD)/ci/early_b0
 
+# WHOLE SIGN-OFF
+# Every level from the netlist to GDS and the hand-off views, then the sign-off command for each revision and the
+# project's own checks. A failing item stops nothing, so that one run reports everything; the closing line counts.
+SIGNOFF_STEPS := final-a0 final-b0 views-a0 views-b0 signoff-a0 signoff-b0 vt-mix fp-check-a0 fp-check-b0 \
+  pin-check clock-report-a0 clock-report-b0 scan-shift-a0 scan-shift-b0 xcheck
+
+.PHONY: signoff signoff-a0 signoff-b0
+signoff-a0: $(BUILD)/ifr_a0/final.gds
+	signoff run signoff/ifr_a0.toml -j $(THREADS) --out $(BUILD)/signoff/ifr_a0
+
+signoff-b0: $(BUILD)/ifr_b0/final.gds
+	signoff run signoff/ifr_b0.toml -j $(THREADS) --out $(BUILD)/signoff/ifr_b0
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+	    else result=FAILED; failed=$$((failed + 1)); fi; \
+	    echo "== $$step $$result after $$((SECONDS - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # CI
 # Every step runs, also after one has failed, and the last line counts them.
 CI_STEPS := signoff-ci synth vt-mix place-a0 place-b0 equiv equiv-fault signoff-early-a0 signoff-early-b0 \
