@@ -65,6 +65,19 @@ foreach {inst chip_x y orient} $placements {
   place_macro -macro_name [$inst getName] -location [list $local_x [to_um $y]] -orientation $orient
 }
 
+# SPINE FEET
+# The columns' lowest pins escape into the spines along the south core edge,
+# where the edge row of gcells also carries the south pins' wires. Keeping
+# cells out of a band there leaves its tracks to routing. The blockage is
+# soft, so the fixed end caps and taps of those rows stay legal.
+set foot_top [expr {[to_dbu $core_bottom] + [to_dbu $spine_foot_height]}]
+foreach {west east} {0 1 2 3} {
+  set foot_west [expr {$column_x($west) + $tag_width - $shift}]
+  set foot_east [expr {$column_x($east) - $shift}]
+  set foot [odb::dbBlockage_create $block $foot_west [to_dbu $core_bottom] $foot_east $foot_top]
+  $foot setSoft
+}
+
 # PIN SLOTS
 # Pins are placed on every other track of their layer. North and south pins
 # keep clear of the M5 cell straps, whose chip x is the same in both revisions.

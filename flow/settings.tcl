@@ -24,7 +24,7 @@ if {$revision ni {A0 B0}} {
 # OUTLINE
 # The A0 frame is the chip frame. B0 gives up the west strip and takes its
 # origin at its own west edge, so a chip x is a B0 x plus the strip.
-set outline_width 233.28
+set outline_width 241.92
 set outline_height [expr {$outline_width / 1.6}]
 set strip_width [expr {$outline_width / 20.0}]
 set frame_shift [expr {$revision eq "B0" ? $strip_width : 0.0}]
@@ -68,10 +68,10 @@ set pin_strap_clearance 0.1
 
 # POWER GRID
 set supply_pin_layer M9
-set cell_strap_pitch 11.664           ;# vertical pitches divide the strip, so B0 keeps A0's chip x
+set cell_strap_pitch $strip_width      ;# vertical pitches equal the strip, so B0 keeps A0's chip x
 set m5_cell_strap {width 0.12 offset 3.24}
 set m5_macro_strap {width 0.12 pitch 4.32 offset 2.3}
-set m6_strap {width 0.288 pitch 5.4 offset 0.513}
+set m6_strap {width 0.288 pitch 5.4 offset 1.863}        ;# no strap in the edge row of gcells, where the south pins turn
 set m7_strap {width 0.544 offset 1.62}
 set m8_strap {width 1.6 pitch 10.8 offset 2.7}
 set m9_strap {width 1.6 offset 4.86}
@@ -86,6 +86,7 @@ set routing_adjustment 0.25
 
 # PLACEMENT
 set place_density 0.60
+set spine_foot_height 2.16            ;# cell-free band at the south end of each spine
 
 # SCAN
 set scan_chains 8
