@@ -52,7 +52,7 @@ Placement and pins
 - A0 is the base revision. B0 is the same netlist on an outline whose west 5%
   of the width has been removed for the branch predictor.
 - B0 has a frame of its own, with the origin at its west edge. In the chip it
-  is placed W/20 east of A0's origin (11.664 um for the 233.28 um outline).
+  is placed W/20 east of A0's origin (12.096 um for the 241.92 um outline).
 - Every north, south and east pin of B0 is at A0's chip coordinates. West
   pins keep their y coordinates and order on the new edge.
 - North and south pins are on M5, east and west pins on M4.

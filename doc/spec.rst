@@ -743,9 +743,10 @@ falls on the row grid. Utilization counts standard cells, taps and macros
 over the core. A0 is sized to 50% at RTL freeze on the placed, scan-inserted
 netlist, and held to 53.2% (0.95 x 56%) after the tree and repair, so that
 B0, with 95% of A0's core, stays at or below 56%. The first outline was
-259.2 x 162.0 um, on which the six-class netlist placed at 40.2%. The
-smallest width at or below 50% is 233.28 um, so A0 is 233.28 x 145.8 um with a
-strip of 11.664 um, and B0 is 221.616 x 145.8 um, 1.52:1.
+259.2 x 162.0 um, on which the six-class netlist placed at 40.2%. At 233.28
+um it placed at 51.0%, so the width is rounded up to 241.92 um: A0 is
+241.92 x 151.2 um with a strip of 12.096 um and places at 47.7%, and B0 is
+229.824 x 151.2 um, 1.52:1, and places at 50.2%.
 
 The way columns stand flush on the south core edge, with each tag macro
 2.16 um above its map macro, and the buffers flush with the north core edge.

@@ -18,7 +18,7 @@ tests/cases. Both use the Python standard library only. The cases depend on
 NUM_CLASSES, so the generator takes the engine's class count, and we
 regenerate the cases whenever the top's default changes::
 
-   python3 model/gen_cases.py --classes 4
+   python3 model/gen_cases.py --classes 6
 
 The output is deterministic, and every file's header repeats the command
 that wrote it. Each case has five files, read with ``$readmemh``:
@@ -109,9 +109,7 @@ cases and compares it with the ID register (bits 11:8) after every full reset,
 so cases left from another class count fail at once with a request to
 regenerate them. Descriptor layout, save-area size, the first round of S =
 floor(32 / NUM_CLASSES) records and the CLASS_BOUND reset value and field
-mask all follow that count. We ran the bench at 4 classes and at 6, the
-latter on a copy of the top with the default changed and cases generated with
-``--classes 6``.
+mask all follow that count.
 
 Both clocks come from one process. clk has the period of +period_ns (1.0 ns)
 and aclk twice that, with its rising edges on clk's. The components sample at
@@ -143,12 +141,20 @@ cycles (+watchdog) ends a run that hangs.
   and a save completes only after its last acknowledgement.
 - Resume requests: the descriptor first, then records 0 to S-1 of each class
   in class order before any later record, the records of each class in order
-  without gaps, none beyond a count two cycles after the descriptor has
-  arrived, none beyond the stride of 342 whatever the count, and none for a
-  cancelled resume two cycles after the cancel. Records S and up are
-  requested only after both beats of the descriptor have been taken, class
-  by class in expansion order, each class in full before the next.
-  mem_rsp_ready is high for acknowledgements, for records beyond a count and
+  without gaps, none beyond the stride of 342 whatever the count, and none
+  for a cancelled resume two cycles after the cancel.
+- Later records (S and up) before the descriptor: only of class 0, only once
+  the whole first round has been requested, and at most 50 reads outstanding
+  with the new one. With every request taken at once and a latency of 100
+  cycles, class 0 must reach that limit, so exactly 50 - 1 - S x NUM_CLASSES
+  of its records (19 at six classes) are requested before the descriptor.
+- After the descriptor: later records class by class in expansion order,
+  starting where class 0's early requests ended, each class in full before
+  the next, and no request beyond a count. A request first offered at the
+  edge that takes the descriptor's first beat or the one after it was chosen
+  before the counts were known, so it is judged as one made before the
+  descriptor.
+- mem_rsp_ready is high for acknowledgements, for records beyond a count and
   for responses of a cancelled resume.
 - Prefetch port: a request holds until granted, each expected line is
   granted exactly once toward the right cache and no other line is, and a
