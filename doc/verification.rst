@@ -87,6 +87,9 @@ flight has been written.
      - one region in each of the last 144 sets (135 at five classes), the
        classes taking turns from the coldest, every class a whole number of
        records
+   * - coldest
+     - 1,024 one-line regions, all in the last class, whose 342 records fill
+       its whole stride
 
 Testbench
 ---------
@@ -155,7 +158,9 @@ cycles (+watchdog) ends a run that hangs.
   before the counts were known, so it is judged as one made before the
   descriptor.
 - mem_rsp_ready is high for acknowledgements, for records beyond a count and
-  for responses of a cancelled resume.
+  for responses of a cancelled resume. With the expander stalled, the rings
+  still take the whole first round at one beat per cycle, so none of it may
+  wait on the link L + 2(1 + S x NUM_CLASSES) + 30 cycles after the command.
 - Prefetch port: a request holds until granted, each expected line is
   granted exactly once toward the right cache and no other line is, and a
   resume completes only after its last grant. After a cancel only the request
@@ -229,14 +234,16 @@ grants every cycle unless stated.
        empty, an end-of-walk transfer with and without a line, and a
        non-default CLASS_BOUND. The two class cases are also resumed at every
        latency from 2 to 48 cycles, so that the descriptor arrives at each
-       point of the first round. Last, a save area written by the bench whose
+       point of the first round. Then the coldest footprint, which reaches the
+       top of the save area. Last, a save area written by the bench whose
        descriptor gives the last class 65,535 records must be read as 342.
      - DR-10, R2-1
    * - +test=link_stress +seed=1, +seed=2
      - 60% request ready, 30% response stalls and up to 40 extra cycles of
        latency with random walk gaps and grants. Then fast responses against
        slow grants to fill the rings, one lane only granted for 300 cycles
-       each, and no grants for 200. Then the packed footprint saved at 4%
+       each, and no grants for 200. Then a resume with no grants until its
+       first round has arrived. Then the packed footprint saved at 4%
        request ready, which keeps the write buffer full, so that the last
        record of every class is still waiting to be copied when the partial
        records are padded. Last, a save against slow acknowledgements.
@@ -326,10 +333,12 @@ whose random start fills the macros, which is what DR-4 asks for.
 Results
 -------
 
-The figures below come from commit 1fde9c1 with the bench, model and cases
-of this revision, at NUM_CLASSES = 4. Each run's wall time is the simulator's
-own, and the twelve runs took 2.6 s of simulation together, within the 40 s
-allowed. Restore bounds are those of the Runs table.
+The figures below come from commit c1e7378 (RTL, model and cases at
+NUM_CLASSES = 6) with the bench of this revision, from
+``signoff run signoff/ifr_a0.toml --only design,bench,coverage,mutants``.
+Each run's wall time is the simulator's own, and the twelve runs took 2.0 s of
+simulation together, within the 40 s allowed. Restore bounds are those of the
+Runs table.
 
 .. list-table:: Bench runs (sign-off bench check, 16 of 16 items passed)
    :header-rows: 1
@@ -342,78 +351,109 @@ allowed. Restore bounds are those of the Runs table.
    * - test=workload
      - pass
      - 30 us
-     - 0.12 s
+     - 0.13 s
      - 8,304
    * - test=restore_mix
      - pass
      - 59 us
-     - 0.39 s
-     - cold 8,336, odd 8,304
+     - 0.25 s
+     - cold 8,334, odd 8,304
    * - test=restore_sparse
      - pass
      - 60 us
-     - 0.34 s
-     - short 8,381, sparse 8,520 (bound 8,540)
+     - 0.27 s
+     - short 8,349, sparse 8,488 (bound 8,546)
    * - test=reset_save
      - pass
      - 77 us
-     - 0.29 s
+     - 0.30 s
      -
    * - test=table_phases
      - pass
      - 17 us
-     - 0.08 s
+     - 0.06 s
      -
    * - test=save_edges
      - pass
-     - 27 us
-     - 0.21 s
-     -
+     - 45 us
+     - 0.20 s
+     - coldest 886
    * - test=link_stress +seed=1
      - pass
-     - 35 us
-     - 0.23 s
+     - 39 us
+     - 0.16 s
      -
    * - test=pacer
      - pass
      - 11 us
-     - 0.07 s
+     - 0.05 s
      -
    * - test=commands
      - pass
      - 50 us
-     - 0.34 s
+     - 0.21 s
      -
    * - test=registers
      - pass
      - 19 us
-     - 0.12 s
+     - 0.07 s
      -
    * - test=resets
      - pass
-     - 47 us
+     - 48 us
      - 0.18 s
      -
    * - test=link_stress +seed=2
      - pass
-     - 35 us
-     - 0.20 s
+     - 40 us
+     - 0.15 s
      -
 
-With a copy of the top whose default is 6 classes and cases generated with
-``--classes 6``, all twelve runs passed as well (workload 8,304 cycles, short
-8,390, sparse 8,526 against 8,546). The four-state check passed at both class
-counts.
+Before this revision the bench still held later records back until both
+descriptor beats had been taken, so every run failed on class 0's early
+requests. On a copy of the RTL without those requests the short footprint
+restored in 8,390 cycles, against 8,349 now.
+
+Request-order checks
+~~~~~~~~~~~~~~~~~~~~
+
+Each request-order rule was seen to fail once on a copy of the RTL under
+build/ whose link interface (rtl/ifr_mem_if.sv) carried a matching fault. The
+first message of the workload run is shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault in the copy
+     - first failure
+   * - class 0's early requests addressed to class 1
+     - class 1 record 5 requested before the descriptor arrived
+   * - second round entered after the next-to-last class's first round
+     - class 0 record 5 requested before the first round was complete
+   * - early requests up to 64 outstanding, not 50
+     - 51 reads outstanding before the descriptor arrived
+   * - no early requests
+     - 0 records of class 0 requested ahead of the descriptor, expected 19
+   * - class 0 restarted at record S once the counts are known
+     - class 0 record 5 requested, record 24 expected
+   * - next class started one record early
+     - class 1 record 5 requested before class 0 was requested in full
+   * - each class requested one record beyond its count
+     - class 0 record 72 requested beyond the count 72
+   * - reads up to 65 outstanding
+     - 65 reads outstanding
+
+``make xcheck`` passed at the same commit, with no control output unknown in
+1,145 clk edges after reset, and the copy of ifr_ctrl.sv without the reset of
+cmd_done_op failed it again with 874 reports.
 
 Coverage
 ~~~~~~~~
 
-The sign-off coverage check over the twelve runs reached 99.84% of lines
-(1,256 of 1,258) and 99.82% of branches (543 of 544), against 90% each. The
-one point left is the default arm of the control's state decode
-(rtl/ifr_ctrl.sv), which only an unused state code reaches. Before this
-revision the clamp of a descriptor count above 342 was not reached either,
-and a save area written by the bench now covers it.
+The sign-off coverage check over the twelve runs reached 100% of lines (1,264
+of 1,264) and 100% of branches (551 of 551), against 90% each. One point is
+excluded in signoff/ifr_a0.toml, the default arm of the control's state
+decode (rtl/ifr_ctrl.sv), which only an unused state code reaches.
 
 Mutants
 ~~~~~~~
@@ -421,39 +461,49 @@ Mutants
 .. list-table::
    :header-rows: 1
 
-   * - draw
+   * - commit and draw
      - all modules
      - control logic
-   * - default, before this revision
-     - 26 of 30
-     - 19 of 20
-   * - default
+   * - 1fde9c1 (4 classes), default
      - 27 of 30
      - 19 of 20
-   * - seed 2, before the new tests
-     - 27 of 30
-     - 17 of 20
-   * - seed 2
+   * - 1fde9c1 (4 classes), seed 2
      - 29 of 30
      - 19 of 20
+   * - c1e7378, default
+     - 28 of 30
+     - 19 of 20
+   * - c1e7378, seed 2, before the new tests
+     - 27 of 30
+     - 19 of 20
+   * - c1e7378, seed 2
+     - 28 of 30
+     - 19 of 20
 
-The new tests came from survivors: the latency sweep of save_edges (first-round
-limit of a class when the descriptor arrives mid-round), the AXI4-Lite address
-scan with late ready (an aliased register decode and a read response that did
-not wait for rready), the lane-turn check (a turn that never passed) and the
-packed save (padding that shifted a complete record still waiting to be
-copied). These survivors remain, none of which changes a specified output:
+Earlier tests came from survivors: the latency sweep of save_edges
+(first-round limit of a class when the descriptor arrives mid-round), the
+AXI4-Lite address scan with late ready (an aliased register decode and a read
+response that did not wait for rready), the lane-turn check (a turn that never
+passed) and the packed save (padding that shifted a complete record still
+waiting to be copied). At c1e7378 the seed-2 draw left a read buffer whose
+class 0 ring was never written, so that class 0's first round waited on the
+link behind the expander. The resume with no grants in link_stress now catches
+it. The same draw left bit 11 of the write offset stuck at 0 on class 2's
+read of the offset table. Class 2's offsets lie between 685 and 1,026, so that
+bit is always 0 there and the mutant changes nothing. The coldest footprint
+was added for it all the same, because no case reached the top of the save
+area, and a copy of the RTL with bit 11 cleared on every class's read then
+failed save_edges (write after the descriptor).
+
+These survivors remain, none of which changes a specified output:
 
 - rtl/ifr_wbuf.sv, write_turn stuck at 0. The link side then always wins the
   port. Every record is still written once and in order, and only the timing
-  of the writes changes, which the specification does not bound.
+  of the writes changes, which the specification does not bound. In the
+  twelve runs each save ended between 4 cycles later and 40 cycles sooner
+  with it.
 - rtl/ifr_pacer.sv, an allowance of 3 in place of 2. The expander reads only
   whether the allowance is zero and its upper bit, and spends at most 2.
-- rtl/ifr_coalesce.sv, waiting >= window stuck at 0. scripts/slot_states.py
-  searches the slot accounting (phase, pending updates, new regions in the
-  intake register) and reaches 20 states, in none of which waiting exceeds
-  the window, so the other arm gives the same result. With one line taken
-  beyond the free slots (``--extra 1``) it fails, as it should.
 - rtl/ifr_table.sv, reset value of clear_set. clear_start always loads 0
   before clear_busy rises, and the set counter is used only while it is high.
 - rtl/ifr_clock_gate.sv in the expander's current-record gate, clock
@@ -461,3 +511,11 @@ copied). These survivors remain, none of which changes a specified output:
   once current_left has changed at the next rising edge.
 - rtl/ifr_axil.sv, s_axi_rdata loaded at the end of a write. The port shows
   it only while s_axi_rvalid is low, where the interface defines no value.
+- rtl/ifr_mem_if.sv, bit 11 of class 2's write offset stuck at 0 (above).
+
+At 1fde9c1 the seed-2 draw also left ``waiting >= window`` stuck at 0 in
+rtl/ifr_coalesce.sv. scripts/slot_states.py searches the slot accounting
+(phase, pending updates, new regions in the intake register) and reaches 20
+states, in none of which waiting exceeds the window, so the other arm gives
+the same result. With one line taken beyond the free slots (``--extra 1``) it
+fails, as it should.

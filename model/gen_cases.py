@@ -349,6 +349,15 @@ def case_packed(rng, classes):
     return walk_lanes(rng, footprint, gap=0.05)
 
 
+def case_coldest(rng):
+    """Every region in the last class, one line each, so that its stream fills the whole stride."""
+    footprint = Footprint()
+    regions = pick_regions(rng, [4] * model.SETS)
+    for region in regions:
+        fill_region(rng, footprint, region, 1, 7, age_spread=0)
+    return walk_lanes(rng, footprint)
+
+
 def case_one_lane(rng, lane):
     footprint = Footprint()
     regions = pick_regions(rng, [1] * 40 + [0] * (model.SETS - 40))
@@ -397,6 +406,7 @@ def main():
         ("pacer", case_pacer, {}),
         ("bounds", case_pacer, {"bounds": [1, 4, 2, 3, 0, 6][:classes]}),
         ("packed", lambda rng: case_packed(rng, classes), {}),
+        ("coldest", case_coldest, {}),
     ]
     for seed, (name, build, options) in enumerate(cases, start=1):
         rng = random.Random(seed)
