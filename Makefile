@@ -106,6 +106,7 @@ signoff-early-b0: $(EARLY_B0)
 # Every level from the netlist to GDS and the hand-off views, then the sign-off command for each revision and the
 # project's own checks. A failing item stops nothing, so that one run reports everything; the closing line counts.
 SIGNOFF_STEPS := final-a0 final-b0 views-a0 views-b0 signoff-a0 signoff-b0 vt-mix fp-check-a0 fp-check-b0 \
+  fp-check-final-a0 fp-check-final-b0 \
   pin-check clock-report-a0 clock-report-b0 scan-shift-a0 scan-shift-b0 xcheck
 
 .PHONY: signoff signoff-a0 signoff-b0

@@ -51,7 +51,12 @@ $(call flow_dir,$(1))/scan_shift/result.log: $(call flow_dir,$(1))/final.odb scr
 	  || { tail -n 20 $$@.run; exit 1; }
 	mv $$@.run $$@
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1) clock-report-$(1) scan-shift-$(1)
+# the floorplan targets again on the final layout, where A0 is held to 53.2%
+fp-check-final-$(1): $(call flow_dir,$(1))/final.odb
+	CHECK_DB=$(call flow_dir,$(1))/final.odb CHECK_STAGE=final $(call flow_env,$(1)) $$(PNR) -exit -no_init \
+	  -log $(call flow_dir,$(1))/fp_check_final.log scripts/fp_check.tcl
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1) clock-report-$(1) scan-shift-$(1) fp-check-final-$(1)
 cts-$(1): $(call flow_dir,$(1))/6_cts.odb
 grt-$(1): $(call flow_dir,$(1))/7_grt.odb
 route-$(1): $(call flow_dir,$(1))/9_eco.odb

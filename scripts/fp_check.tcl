@@ -49,7 +49,10 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
       set layer [$shape getTechLayer]
       if {$layer ne "NULL" && [layer_index [$layer getName]] > [layer_index M7]} {
         lappend high_signal [$net getName]
@@ -90,7 +93,10 @@ foreach inst [$block getInsts] {
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-set limit [expr {$revision eq "A0" ? 50.0 : 56.0}]
+# A0 is sized to 50% when placed and held to 53.2% (0.95 x 56%) when final,
+# so that B0, with 95% of its core, stays at or below 56%.
+set final_layout [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
+set limit [expr {$revision eq "A0" ? ($final_layout ? 53.2 : 50.0) : 56.0}]
 judge "utilization" [format %.1f%% $utilization] "at most $limit%" [expr {$utilization <= $limit}]
 if {$revision eq "A0"} {
   set narrower [expr {$outline_width - $step}]
@@ -438,8 +444,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 if {$chained != $scan_flops} {
   lappend scan_faults "[expr {$scan_flops - $chained}] of $scan_flops scan flops are on no chain"
 }
-judge "scan chains" "$chain_lengths" "$scan_chains chains, all $scan_flops flops" \
-  [expr {[llength $scan_faults] == 0}] [lrange $scan_faults 0 4]
+# Repair puts buffers into the chains of the final layout, which this walk does
+# not follow. There the scan shift simulation flushes every chain instead.
+if {$final_layout} {
+  puts "scan chains: not judged on the final layout; see the scan shift simulation"
+} else {
+  judge "scan chains" "$chain_lengths" "$scan_chains chains, all $scan_flops flops" \
+    [expr {[llength $scan_faults] == 0}] [lrange $scan_faults 0 4]
+}
 
 # REPORT
 set failed 0
