@@ -86,7 +86,7 @@ include tests/xcheck/xcheck.mk
 # SIGN-OFF
 # CI judges the constraints on the placed DEF once the flow gives one (flow/stages.mk sets EARLY_A0 and EARLY_B0),
 # and on the netlist before that.
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 EARLY_A0 ?= $(NETLIST)
 EARLY_B0 ?= $(NETLIST)
 

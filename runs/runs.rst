@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Slack is at SS for
+setup and FF for hold, in ps, on the extracted layout for sign-off runs and on
+the router's own estimate otherwise. Overflow is global route's, summed over
+M2 to M7. DRC counts the sign-off deck's judged markers, or the router's
+violations where no deck ran. Area is the standard cells' area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - revision
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - r01
+     - ecc5893 (flow)
+     - A0, 259.2 um, 4 classes
+     - sign-off
+     - +37.6
+     - 0
+     - -0.4
+     - 0
+     - 0
+     - 5,137
+   * - r03
+     - 2ce68cd
+     - A0, 241.92 um
+     - ECO
+     - +11.8
+     - 0
+     - +3.6
+     - 0
+     - 0 (router)
+     - 5,852
+   * - r03
+     - 2ce68cd
+     - B0, 229.824 um
+     - ECO
+     - +32.1
+     - 0
+     - +2.8
+     - 0
+     - 0 (router)
+     - not read
+   * - r04
+     - f6db7d1
+     - A0, 241.92 um
+     - sign-off
+     - +10.6
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 5,852
+
+Records:
+
+- r01_first_signoff_a0.rst: the first whole sign-off, which found the missing
+  port buffers, a hold margin, the scan ports' func budget and two
+  configuration entries.
+- r02_sizing.rst: synthesis at every class count and the choice of six.
+- r03_freeze_outline.rst: the outline at RTL freeze and the floorplan changes
+  it needed.
+- r04_signoff.rst: the sign-off of both revisions at RTL freeze.
