@@ -51,15 +51,25 @@ violations where no deck ran. Area is the standard cells' area without fill.
      - 0 (router)
      - not read
    * - r04
-     - f6db7d1
+     - 63c4ddb
      - A0, 241.92 um
-     - sign-off
+     - sign-off, PASS
      - +10.6
      - 0
      - +3.8
      - 0
      - 0
      - 5,852
+   * - r04
+     - 63c4ddb
+     - B0, 229.824 um
+     - sign-off, PASS
+     - +41.8
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 5,858
 
 Records:
 

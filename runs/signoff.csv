@@ -1,0 +1,29 @@
+name,figure,value
+ifr_a0,bench_restore_cycles,8304
+ifr_a0,cell_area_um2,5852.03
+ifr_a0,core_area_um2,35958.3
+ifr_a0,die_area_um2,36578.3
+ifr_a0,excepted_endpoints,8
+ifr_a0,exceptions,8
+ifr_a0,hold_slack_ns,0.003829
+ifr_a0,max_delays_ns,1
+ifr_a0,period_ns,1
+ifr_a0,power_mw,69.448
+ifr_a0,setup_slack_ns,0.010556
+ifr_a0,synth_cells,30697
+ifr_a0,timed_endpoints,38038
+ifr_a0,wire_length_um,333706
+ifr_b0,bench_restore_cycles,8304
+ifr_b0,cell_area_um2,5857.88
+ifr_b0,core_area_um2,34158.8
+ifr_b0,die_area_um2,34749.4
+ifr_b0,excepted_endpoints,8
+ifr_b0,exceptions,8
+ifr_b0,hold_slack_ns,0.001898
+ifr_b0,max_delays_ns,1
+ifr_b0,period_ns,1
+ifr_b0,power_mw,69.4538
+ifr_b0,setup_slack_ns,0.041835
+ifr_b0,synth_cells,30697
+ifr_b0,timed_endpoints,38038
+ifr_b0,wire_length_um,324743
