@@ -9,7 +9,10 @@ VIEW_CORNERS := ss tt ff
 
 # revision, stage, database read, script
 define post_stage
-$(call flow_dir,$(1))/$(2).odb: $(3) $(4) $(POST_TCL) $(wildcard $(FLOW_SDC))
+$(call flow_dir,$(1))/$(2).inputs: $(3) $(4) $(POST_TCL) $(wildcard $(FLOW_SDC)) FORCE
+	$$(call stamp,$$@,$(3) $(4) $(POST_TCL) $(wildcard $(FLOW_SDC)),$(call flow_env,$(1)))
+
+$(call flow_dir,$(1))/$(2).odb: $(call flow_dir,$(1))/$(2).inputs
 	$(call flow_env,$(1)) $$(PNR) -exit -no_init -log $(call flow_dir,$(1))/$(2).log $(4)
 endef
 
@@ -22,7 +25,10 @@ $(eval $(call post_stage,$(1),final,$(call flow_dir,$(1))/9_eco.odb,flow/finish.
 
 # GDS
 # final.odb stands for the DEF and netlist that the same stage writes.
-$(call flow_dir,$(1))/final.gds: $(call flow_dir,$(1))/final.odb flow/gds.py
+$(call flow_dir,$(1))/gds.inputs: $(call flow_dir,$(1))/final.odb flow/gds.py FORCE
+	$$(call stamp,$$@,$(call flow_dir,$(1))/final.def flow/gds.py,gds)
+
+$(call flow_dir,$(1))/final.gds: $(call flow_dir,$(1))/gds.inputs
 	$(KLAYOUT) -zz -rd def=$(call flow_dir,$(1))/final.def -rd out=$$@ -r flow/gds.py \
 	  > $(call flow_dir,$(1))/gds.log 2>&1 || { tail -n 20 $(call flow_dir,$(1))/gds.log; exit 1; }
 

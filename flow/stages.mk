@@ -27,8 +27,13 @@ EARLY_A0 := $(PLACED_DEF_a0)
 EARLY_B0 := $(PLACED_DEF_b0)
 
 # STAGES
+# A stage depends on a stamp of its inputs' contents, which is rewritten only
+# when they change, so that a new checkout with new file dates reruns nothing.
 define flow_stage
-$(call flow_dir,$(1))/$(2).odb: $(3) $$(flow_script_$(2)) flow/settings.tcl
+$(call flow_dir,$(1))/$(2).inputs: $(3) $$(flow_script_$(2)) flow/settings.tcl FORCE
+	$$(call stamp,$$@,$(3) $$(flow_script_$(2)) flow/settings.tcl,$(call flow_env,$(1)))
+
+$(call flow_dir,$(1))/$(2).odb: $(call flow_dir,$(1))/$(2).inputs
 	@mkdir -p $(call flow_dir,$(1))
 	$(call flow_env,$(1)) $$(PNR) -exit -no_init -log $(call flow_dir,$(1))/$(2).log $$(flow_script_$(2))
 endef
