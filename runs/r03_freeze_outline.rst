@@ -98,3 +98,33 @@ The worst placed path of A0 runs in the expander (u_expand.stage_head to
 u_expand.open_lines), within the 50 ps that the plan allows at placement, and
 the worst path from aclk to clk is the AXI4-Lite write into a counter
 (-36.9 ps), which the tree repair closes.
+
+Placement-stage estimates on the stitched layouts (make congestion, tiles of
+2.7 um, the router's estimate with the flow's layer adjustments):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0
+     - B0
+   * - wire density from net boxes, max / mean
+     - 61.8% / 10.2%
+     - 66.2% / 11.0%
+   * - pin density, max / mean
+     - 34.2 / 5.3 per um2
+     - 31.0 / 5.8 per um2
+   * - route usage per gcell, max / mean
+     - 97.3% / 54.7%
+     - 94.5% / 55.9%
+   * - overflowing gcells at placement
+     - none
+     - one on M6
+   * - global route overflow after the tree
+     - none
+     - none
+
+B0 loses 5% of the core and keeps the same cells, so its densities rise by
+about that much. The one M6 gcell that the placement-stage estimate shows
+over capacity is cleared by the global route of the tree stage, and the strip
+is known to fit. The wire density map of A0 is runs/r03/wire_density_a0.png.
