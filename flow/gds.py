@@ -1,4 +1,3 @@
-# Run as: klayout -zz -rd def=FINAL.def -rd out=FINAL.gds -r flow/gds.py
 import glob
 import os
 import sys
