@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each row is a case that failed on the plan, with
 the fix now in the specification and the test or run that covers it. Bench
 runs are named by their plusargs (doc/verification.rst). A second reading of
-the plan gave the rows marked R2.
+the plan gave the rows marked R2, and a review of the specification after the
+changes to the resume path and the outline gave the rows marked R3.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +167,47 @@ the plan gave the rows marked R2.
      - A save, resume or abort cancels a running resume, with defined
        completion.
      - test=commands
+   * - R3-1
+     - A read request still waiting on the link when a resume is cancelled
+       was counted by no rule, so its response could be taken as the next
+       resume's descriptor, or as a save's acknowledgement.
+     - serious
+     - The engine already counts a read from the cycle it is loaded into the
+       request register, so the waiting read is dropped and the next request
+       follows it. The specification now says so.
+     - test=commands, test=link_stress (random request ready across cancels)
+   * - R3-2
+     - The restore bound's per-class maximum of lines and records fails for a
+       class that mixes one-line and large records (about 8,450 cycles for a
+       footprint the formula put at 8,326).
+     - minor
+     - The bound is now summed record by record, with the first-round gaps,
+       and 8,400 is claimed for footprints whose records hold at least four
+       lines.
+     - reference model's bound, test=restore_sparse
+   * - R3-3
+     - The text did not require the whole first round before any later read,
+       so with a short latency a later record could overtake its own class's
+       first round.
+     - minor
+     - The engine issues the first round in full first; the specification now
+       states it.
+     - bench's request-order check
+   * - R3-4
+     - The specification did not say that a cancel empties the read buffer's
+       rings, and a resume of a save area with no records had no defined end.
+     - minor
+     - Both are now stated; the engine already behaved so.
+     - test=commands, test=save_edges (empty save area)
+   * - R3-5
+     - A0 at exactly 53.2% would leave B0 at 56.0% with no room for its own
+       repair.
+     - minor
+     - No change: A0's final layout is at 48.8% and B0's measured final
+       layout at 51.4%.
+     - floorplan check on both final layouts
+   * - R3-6
+     - The interface gave s_axi_wstrb 6 bits.
+     - minor
+     - A typing error in the document; the port has 4 bits.
+     - test=registers (byte strobes)

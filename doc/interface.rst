@@ -197,6 +197,9 @@ Rules:
   acknowledgements, for the descriptor and for responses that are dropped.
 - The memory side of the link is reset by rst_n, and no response to a request
   made before rst_n arrives after it.
+- A read request that is on the link, not yet taken, when a command cancels
+  its resume stays offered unchanged and counts as a read to be dropped. The
+  next resume's first request and a save's first write follow it.
 - Reads and writes are never outstanding together. A save that follows a
   cancelled resume holds its first write until the resume's responses have
   arrived and been dropped.
@@ -321,7 +324,8 @@ Rules:
 - After a cancel the engine is idle for commands (cmd_ready high) while the
   cancelled resume's responses are still arriving and being dropped.
 - A save completes after its last write acknowledgement. A resume completes
-  when its last prefetch has been granted.
+  when its last prefetch has been granted, or, for a save area whose counts
+  are all zero, once the descriptor is in and nothing is held.
 - cmd_done pulses at most once per cycle. Two completions never fall in one
   cycle: the second follows in the next.
 
@@ -360,7 +364,7 @@ the clk domain is in reset.
      - 32
    * - s_axi_wstrb
      - in
-     - 6
+     - 4
    * - s_axi_bvalid, s_axi_bready
      - out, in
      - 1

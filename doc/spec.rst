@@ -345,7 +345,8 @@ assertions only.
 
 On a resume the engine first requests the descriptor, then records 0 to S-1
 of every class in class order, where S = floor(32 / NUM_CLASSES). These make
-up the first round. Until the descriptor's first beat arrives, the engine goes
+up the first round, and every first-round read is issued or skipped before
+any later read. Until the descriptor's first beat arrives, the engine goes
 on with records S, S+1 and so on of class 0 while fewer than 50 reads are
 outstanding, as many as the response link returns in a round trip of 100
 cycles. Once the descriptor has arrived it requests the remaining records S
@@ -481,19 +482,27 @@ walk lanes at once, and its first write waits until the cancelled resume's
 responses have all arrived. A resume that follows a cancel issues its first
 request at once, unless 64 reads are still outstanding, and the responses of
 the cancelled one are told apart by count. A save, a resume and a cancel each
-turn every outstanding read into one to be dropped. cmd_done pulses when a command completes, with its operation and
+turn every outstanding read into one to be dropped. A read counts as
+outstanding from the cycle in which it is loaded into the request register,
+so a read still waiting on the link at the cancel is among them, and the next
+request follows it. A cancel and a resume_start also empty every ring of the
+read buffer, both beat queues and the expander. cmd_done pulses when a command completes, with its operation and
 whether it ended a resume by cancelling it.
 
 Restore time
 ------------
 
-With the pacer disabled and a memory latency of L cycles, a footprint whose
-class c has N(c) lines in R(c) records is restored within about
+With the pacer disabled and a memory latency of L cycles, a footprint of
+records r, each with n(r) lines, is restored within about
 
-   T = L + 4 + sum over c of max(ceil(N(c)/2), 2R(c)) + 30
+   T = L + 4 + sum over r of max(ceil(n(r)/2), 2) + G + 30
 
-cycles of the command. The 4 covers the descriptor's and first record's beats
-and the 30 the register stages from the link to the prefetch port. The terms
+cycles of the command. The 4 covers the descriptor's and first record's beats,
+G the gaps in which class 0 runs out of first-round records (below), and the
+30 the register stages from the link to the prefetch port. Each record costs
+the larger of its lines' time on the two lanes and its two link beats,
+because later records are not buffered ahead of the expander; the expander
+and the read buffer's output queue hold only two or three records. The terms
 come from the following points:
 
 - The descriptor and the first records of every class are requested together,
@@ -514,13 +523,15 @@ come from the following points:
   is expanded first, and later records pass from the link to the expander
   without using the buffer's port.
 
-For the workload of 16,384 lines in 1,024 regions at L = 100 every class is
-bound by its lines, which gives about 8,330 cycles, within the required 8,400.
+For the workload of 16,384 lines in 1,024 regions at L = 100 every record
+holds at least four lines, G is zero, which gives about 8,330 cycles, within the required 8,400.
 A footprint of 780 one-line regions in class 0 and 244 regions of 52 or 64 lines in class 1 (16,384
 lines) needs 520 cycles or more for class 0 and 7,802 for class 1, about
 8,460 cycles in all. The 8,400 bound is therefore held for the
-workload and for footprints whose classes are bound by their lines, not for
-every distribution.
+workload and for footprints in which every record holds at least four lines,
+not for every distribution. A class that mixes many one-line records with
+large ones also exceeds it: 600 one-line regions and 256 large ones in class 0
+(16,384 lines) take about 8,450 cycles.
 
 Resets
 ------
@@ -740,7 +751,7 @@ The macros take 11,539 um2 (four 16.72 x 42.0, four 16.72 x 84.0 and two
 33.25 x 46.8). The width W is a multiple of 8.64 um, so that the strip W/20 is
 a whole number of 0.054 um sites and 0.048 um M5 tracks, and the height W/1.6
 falls on the row grid. Utilization counts standard cells, taps and macros
-over the core. A0 is sized to 50% at RTL freeze on the placed, scan-inserted
+over the core. A0 is sized to at most 50% at RTL freeze on the placed, scan-inserted
 netlist, and held to 53.2% (0.95 x 56%) after the tree and repair, so that
 B0, with 95% of A0's core, stays at or below 56%. The first outline was
 259.2 x 162.0 um, on which the six-class netlist placed at 40.2%. At 233.28
