@@ -495,18 +495,21 @@ Restore time
 With the pacer disabled and a memory latency of L cycles, a footprint of
 records r, each with n(r) lines, is restored within about
 
-   T = L + 4 + sum over r of max(ceil(n(r)/2), 2) + G + 30
+   T = L + 4 + ceil(sum over r of max(n(r)/2, 2)) + G + 30
 
 cycles of the command. The 4 covers the descriptor's and first record's beats,
-G the gaps in which class 0 runs out of first-round records (below), and the
-30 the register stages from the link to the prefetch port. Each record costs
+G the gaps in the supply of records (below), and the 30 the register stages
+from the link to the prefetch port. The lines of a record count half a cycle
+each, since lines are paired across entries and records. Each record costs
 the larger of its lines' time on the two lanes and its two link beats,
 because later records are not buffered ahead of the expander; the expander
 and the read buffer's output queue hold only two or three records. The terms
 come from the following points:
 
 - The descriptor and the first records of every class are requested together,
-  so no class, empty or not, waits for a second round trip.
+  so no class, empty or not, waits for a second round trip. The first round of
+  each empty class hotter than the first class with records still takes the
+  link ahead of it, which adds 2S cycles to G for each such class.
 - The expander pairs lines across entries and records, so an entry with an odd
   number of lines leaves no lane idle.
 - Each record is two beats on the link. A class of one-line regions supplies
@@ -524,12 +527,13 @@ come from the following points:
   without using the buffer's port.
 
 For the workload of 16,384 lines in 1,024 regions at L = 100 every record
-holds at least four lines, G is zero, which gives about 8,330 cycles, within the required 8,400.
+holds at least four lines and class 0's first records hold enough lines to
+cover the rest of the first round, so G is zero, which gives about 8,330 cycles, within the required 8,400.
 A footprint of 780 one-line regions in class 0 and 244 regions of 52 or 64 lines in class 1 (16,384
 lines) needs 520 cycles or more for class 0 and 7,802 for class 1, about
 8,460 cycles in all. The 8,400 bound is therefore held for the
-workload and for footprints in which every record holds at least four lines,
-not for every distribution. A class that mixes many one-line records with
+workload and for footprints in which every record holds at least four lines
+and G stays small, not for every distribution. A class that mixes many one-line records with
 large ones also exceeds it: 600 one-line regions and 256 large ones in class 0
 (16,384 lines) take about 8,450 cycles.
 
