@@ -37,8 +37,19 @@ that wrote it. Each case has five files, read with ``$readmemh``:
      - every prefetch of a resume of that save area, with its target
    * - NAME.info.hex
      - transfer, entry, line and eviction counts, records of each class, the
-       class bounds used, the class count, and the restore bound at a latency
-       of 100 cycles with and without the late second round
+       class bounds used, the class count, and the restore bound T at a
+       latency of 100 cycles with the gap G it includes
+
+The model sums the bound record by record and takes G from the first round.
+When class 0 has a second round, G is 2S x NUM_CLASSES less the cycles of
+class 0's first S records, because its later records return behind the first
+round of every class. This gives the specified 2S(NUM_CLASSES - 1) for
+one-line entries and 2S(NUM_CLASSES - 1) - S for two-line ones, and nothing
+when those records average 4 x NUM_CLASSES lines or more. Otherwise G is L
+less the cycles of the first S records of the next class with a second round,
+the specified L - 2S or L - 3S. Cycles that class 0 spends ahead of that class
+are not subtracted, because the specification gives only the upper figure. G
+never exceeds the specification's figures.
 
 The model processes updates one at a time, which is the specified result only
 when the order does not matter. The order in which the table sees new regions
@@ -213,9 +224,8 @@ grants every cycle unless stated.
      - DR-1, DR-2, R2-5
    * - +test=restore_sparse
      - The short footprint held to 8,400 cycles. The sparse one is held to
-       the specification's bound plus the late start of its one-line class's
-       second round, T + (L - 2S), which is 8,456 + 84 = 8,540 cycles at
-       4 classes and 8,456 + 90 = 8,546 at 6.
+       the model's bound T with G = 2S(NUM_CLASSES - 1), which is 8,504
+       cycles at 4 classes (G = 48) and 8,506 at 6 (G = 50).
      - DR-3, R2-4
    * - +test=reset_save
      - A save offered from the first cycle after reset, then rst_n while the
@@ -258,7 +268,12 @@ grants every cycle unless stated.
      - Abort and the reserved code while idle, resume during a resume with
        both lanes holding requests, save during a resume, abort during a
        resume followed at once by another resume, and a resume offered during
-       a save. STATUS during a save and a resume.
+       a save. STATUS during a save and a resume. Then mem_req_ready is held
+       low, so that a read waits on the link when a resume is cancelled by
+       another resume, by a save, and by a resume taken two or three cycles
+       after it, as its descriptor request first appears. For the save, ready
+       stays low until the walks have ended, so that the first record is
+       ready before the waiting read is taken.
      - R2-6
    * - +test=registers
      - Reset values, every field read and written, read-only registers,
@@ -338,7 +353,9 @@ NUM_CLASSES = 6) with the bench of this revision, from
 ``signoff run signoff/ifr_a0.toml --only design,bench,coverage,mutants``.
 Each run's wall time is the simulator's own, and the twelve runs took 2.0 s of
 simulation together, within the 40 s allowed. Restore bounds are those of the
-Runs table.
+Runs table. After the bound became a sum over records, the design and bench
+checks were run again with the regenerated cases, and all twelve runs passed
+with the same restore cycles.
 
 .. list-table:: Bench runs (sign-off bench check, 16 of 16 items passed)
    :header-rows: 1
@@ -362,7 +379,7 @@ Runs table.
      - pass
      - 60 us
      - 0.27 s
-     - short 8,349, sparse 8,488 (bound 8,546)
+     - short 8,349, sparse 8,488 (bound 8,506)
    * - test=reset_save
      - pass
      - 77 us

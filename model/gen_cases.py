@@ -154,10 +154,10 @@ def write_case(out_dir, classes, case, lanes, bounds=None, check_order=True):
         info[14 + cls] = len(result.streams[cls])
         info[20 + cls] = result.class_lines[cls]
     info[26] = classes
-    info[27] = result.late_bound
+    info[27] = result.gap
     with open(os.path.join(out_dir, f"{case}.info.hex"), "w") as handle:
         header(handle, "lane0 lane1 entries prefetches lines evictions bound bounds, "
-                       "records[8+c] entries[14+c] lines[20+c], classes[26] bound with a late second round[27]")
+                       "records[8+c] entries[14+c] lines[20+c], classes[26] gap in the bound[27]")
         for word in info:
             handle.write(f"{word:08x}\n")
 

@@ -261,27 +261,52 @@ def prefetches(image, base, num_classes):
     return out
 
 
-def class_lines(image, base, num_classes):
+def record_lines(image, base, num_classes):
+    """Line count of every record, class by class."""
     counts = parse_descriptor(image[base & LINE_MASK], num_classes)
     lines = []
     for cls in range(num_classes):
-        total = 0
+        stream = []
         for k in range(counts[cls]):
             _, entries = parse_record(image[record_addr(base, cls, k)])
-            for _, bits in entries:
-                total += sum(1 for i in range(LINES_PER_REGION) if (bits >> (2 * i)) & 3)
-        lines.append(total)
-    return lines, counts
+            stream.append(sum(1 for _, bits in entries
+                              for i in range(LINES_PER_REGION) if (bits >> (2 * i)) & 3))
+        lines.append(stream)
+    return lines
 
 
-def restore_bound(lines, records, latency):
+def record_cycles(lines):
+    return max((lines + 1) // 2, 2)
+
+
+def restore_gap(lines, latency, num_classes):
+    """Cycles the expander waits for a second round, the G of the restore bound.
+
+    Class 0's later records come back behind the first rounds of all classes,
+    2S x NUM_CLASSES beats after its own first record, while its first round
+    keeps the expander busy for the sum of those S records' cycles. The
+    difference gives the specified 2S(NUM_CLASSES - 1) for one-line entries
+    and 2S(NUM_CLASSES - 1) - S for two-line ones. When class 0 has no second
+    round, the next class's second round is requested only once the
+    descriptor is back, so it can wait up to L less its own first round
+    (L - 2S or L - 3S). Class 0's own cycles are not subtracted there,
+    because the specification gives only that upper figure.
+    """
+    first = first_round(num_classes)
+    if len(lines[0]) > first:
+        busy = sum(record_cycles(n) for n in lines[0][:first])
+        return max(2 * first * num_classes - busy, 0)
+    for stream in lines[1:]:
+        if len(stream) > first:
+            busy = sum(record_cycles(n) for n in stream[:first])
+            return max(latency - busy, 0)
+    return 0
+
+
+def restore_bound(lines, latency, num_classes):
     """Restore time of the specification with the pacer disabled, in cycles."""
-    return latency + 4 + sum(max((n + 1) // 2, 2 * r) for n, r in zip(lines, records)) + 30
-
-
-def late_round_allowance(latency, num_classes):
-    """How late the second round of a class of small records may start."""
-    return latency - 2 * first_round(num_classes)
+    expand = sum(record_cycles(n) for stream in lines for n in stream)
+    return latency + 4 + expand + restore_gap(lines, latency, num_classes) + 30
 
 
 # SUMMARY OF A CASE
@@ -297,9 +322,11 @@ class Result:
         self.records = pack(self.streams)
         self.image = save_image(base, self.records)
         self.prefetches = prefetches(self.image, base, num_classes)
-        self.class_lines, self.counts = class_lines(self.image, base, num_classes)
-        self.bound = restore_bound(self.class_lines, self.counts, latency)
-        self.late_bound = self.bound + late_round_allowance(latency, num_classes)
+        self.record_lines = record_lines(self.image, base, num_classes)
+        self.counts = [len(stream) for stream in self.record_lines]
+        self.class_lines = [sum(stream) for stream in self.record_lines]
+        self.gap = restore_gap(self.record_lines, latency, num_classes)
+        self.bound = restore_bound(self.record_lines, latency, num_classes)
         self.lines_taken = lines_taken(lanes)
 
 
@@ -330,8 +357,7 @@ def main():
               f"{result.class_lines[cls]} lines")
     print(f"evictions {result.table.evictions}")
     print(f"prefetches {len(result.prefetches)}")
-    print(f"restore bound {result.bound} cycles at latency {args.latency}, "
-          f"{result.late_bound} with a late second round")
+    print(f"restore bound {result.bound} cycles at latency {args.latency}, gap {result.gap}")
     return 0
 
 
