@@ -181,9 +181,10 @@ changes to the resume path and the outline gave the rows marked R3.
        class that mixes one-line and large records (about 8,450 cycles for a
        footprint the formula put at 8,326).
      - minor
-     - The bound is now summed record by record, with the first-round gaps,
-       and 8,400 is claimed for footprints whose records hold at least four
-       lines.
+     - The bound is now summed over the records, each counting half a cycle
+       a line or two cycles, whichever is more, plus the gaps in the supply of
+       records, and 8,400 is claimed for footprints whose records hold at
+       least four lines and whose gaps stay small.
      - reference model's bound, test=restore_sparse
    * - R3-3
      - The text did not require the whole first round before any later read,

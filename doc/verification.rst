@@ -40,7 +40,9 @@ that wrote it. Each case has five files, read with ``$readmemh``:
        class bounds used, the class count, and the restore bound T at a
        latency of 100 cycles with the gap G it includes
 
-The model sums the bound record by record and takes G from the first round.
+The model counts half a cycle for each line and at least two for each record,
+and rounds the sum up once. G is taken from the first round, with each
+record's cycles rounded up.
 When class 0 has a second round, G is 2S x NUM_CLASSES less the cycles of
 class 0's first S records, because its later records return behind the first
 round of every class. This gives the specified 2S(NUM_CLASSES - 1) for
@@ -48,8 +50,9 @@ one-line entries and 2S(NUM_CLASSES - 1) - S for two-line ones, and nothing
 when those records average 4 x NUM_CLASSES lines or more. Otherwise G is L
 less the cycles of the first S records of the next class with a second round,
 the specified L - 2S or L - 3S. Cycles that class 0 spends ahead of that class
-are not subtracted, because the specification gives only the upper figure. G
-never exceeds the specification's figures.
+are not subtracted, because the specification gives only the upper figure.
+Each empty class hotter than the first class with records adds 2S, the beats
+of its first round. G never exceeds the specification's figures.
 
 The model processes updates one at a time, which is the specified result only
 when the order does not matter. The order in which the table sees new regions
@@ -353,9 +356,12 @@ NUM_CLASSES = 6) with the bench of this revision, from
 ``signoff run signoff/ifr_a0.toml --only design,bench,coverage,mutants``.
 Each run's wall time is the simulator's own, and the twelve runs took 2.0 s of
 simulation together, within the 40 s allowed. Restore bounds are those of the
-Runs table. After the bound became a sum over records, the design and bench
-checks were run again with the regenerated cases, and all twelve runs passed
-with the same restore cycles.
+Runs table. After the bound became a sum over lines rounded once, with the
+empty hotter classes in G, the design and bench checks were run again with the
+regenerated cases, and all twelve runs passed with the same restore cycles.
+The model's T is then 8,326 for the workload and the odd footprint, 8,356 for
+the cold one (G = 30), 8,371 for short, 8,506 for sparse and 958 for coldest
+(G = 140), so every restore stays 18 to 72 cycles below its T.
 
 .. list-table:: Bench runs (sign-off bench check, 16 of 16 items passed)
    :header-rows: 1

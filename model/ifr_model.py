@@ -280,7 +280,7 @@ def record_cycles(lines):
 
 
 def restore_gap(lines, latency, num_classes):
-    """Cycles the expander waits for a second round, the G of the restore bound.
+    """Cycles the expander waits for records, the G of the restore bound.
 
     Class 0's later records come back behind the first rounds of all classes,
     2S x NUM_CLASSES beats after its own first record, while its first round
@@ -290,22 +290,36 @@ def restore_gap(lines, latency, num_classes):
     round, the next class's second round is requested only once the
     descriptor is back, so it can wait up to L less its own first round
     (L - 2S or L - 3S). Class 0's own cycles are not subtracted there,
-    because the specification gives only that upper figure.
+    because the specification gives only that upper figure. Each empty class
+    hotter than the first class with records adds the 2S beats of its dropped
+    first round.
     """
     first = first_round(num_classes)
     if len(lines[0]) > first:
         busy = sum(record_cycles(n) for n in lines[0][:first])
         return max(2 * first * num_classes - busy, 0)
+    gap = 0
     for stream in lines[1:]:
         if len(stream) > first:
             busy = sum(record_cycles(n) for n in stream[:first])
-            return max(latency - busy, 0)
+            gap = max(latency - busy, 0)
+            break
+    return gap + 2 * first * empty_ahead(lines)
+
+
+def empty_ahead(lines):
+    """Empty classes hotter than the first class with records."""
+    for cls, stream in enumerate(lines):
+        if stream:
+            return cls
     return 0
 
 
 def restore_bound(lines, latency, num_classes):
     """Restore time of the specification with the pacer disabled, in cycles."""
-    expand = sum(record_cycles(n) for stream in lines for n in stream)
+    # half a cycle a line, rounded once, because lines pair across records
+    halves = sum(max(n, 4) for stream in lines for n in stream)
+    expand = (halves + 1) // 2
     return latency + 4 + expand + restore_gap(lines, latency, num_classes) + 30
 
 
