@@ -70,6 +70,26 @@ violations where no deck ran. Area is the standard cells' area without fill.
      - 0
      - 0
      - 5,858
+   * - r05
+     - 881b0f1
+     - A0, fresh clone
+     - make signoff, PASS
+     - +10.6
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 5,852
+   * - r05
+     - 881b0f1
+     - B0, fresh clone
+     - make signoff, PASS
+     - +41.8
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 5,858
 
 Records:
 
@@ -80,3 +100,4 @@ Records:
 - r03_freeze_outline.rst: the outline at RTL freeze and the floorplan changes
   it needed.
 - r04_signoff.rst: the sign-off of both revisions at RTL freeze.
+- r05_clean_signoff.rst: make signoff in a fresh clone, every step passed.
