@@ -763,6 +763,15 @@ um it placed at 51.0%, so the width is rounded up to 241.92 um: A0 is
 241.92 x 151.2 um with a strip of 12.096 um and places at 47.7%, and B0 is
 229.824 x 151.2 um, 1.52:1, and places at 50.2%.
 
+The outline set at RTL freeze is a limit from then on: the die of A0 is at
+most 36,579 um2 (241.92 x 151.2 um) and that of B0 at most 34,750 um2
+(229.824 x 151.2 um), and sign-off judges both as goals on the die area.
+
+The planned size is 31,000 cells at NUM_CLASSES = 6, the value that the
+class-count sweep gives (30,707 logic cells after synthesis), and the size
+limit is twice the plan, 62,000 cells. The first plan, 48,000 cells, came
+before the sweep and is no longer a limit.
+
 The way columns stand flush on the south core edge, with each tag macro
 2.16 um above its map macro, and the buffers flush with the north core edge.
 The vertical strap pitch equals the strip width, so that every strap of B0

@@ -41,5 +41,9 @@ built with NUM_CLASSES = 6. The estimate was high; the difference is not made
 up by padding, and no function was cut to reach it. Sign-off's size check
 compares the netlist with twice the estimate and passes.
 
+After this run the planned size was corrected to 31,000 cells at
+NUM_CLASSES = 6, with a size limit of 62,000 cells (twice the plan); the
+48,000 above is the plan that stood when the run was made.
+
 With six classes each read-buffer ring holds S = 5 records, and the first
 round of a resume is the descriptor and 30 records.
