@@ -45,16 +45,8 @@ vt-mix: $(NETLIST)
 	python3 scripts/vt_mix.py $(NETLIST)
 
 # LAYOUT
-# The layout stages come from flow/stages.mk. Without it, each stage target stops with a message.
-ifneq ($(wildcard flow/stages.mk),)
+# The layout stages come from flow/stages.mk.
 include flow/stages.mk
-else
-FLOW_STAGES := floorplan place cts route final views
-.PHONY: $(FLOW_STAGES)
-$(FLOW_STAGES):
-	@echo "$@: flow/stages.mk is not in this checkout" >&2
-	@exit 1
-endif
 
 # TESTBENCH
 .PHONY: bench

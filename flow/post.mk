@@ -9,8 +9,8 @@ VIEW_CORNERS := ss tt ff
 
 # revision, stage, database read, script
 define post_stage
-$(call flow_dir,$(1))/$(2).inputs: $(3) $(4) $(POST_TCL) $(wildcard $(FLOW_SDC)) FORCE
-	$$(call stamp,$$@,$(3) $(4) $(POST_TCL) $(wildcard $(FLOW_SDC)),$(call flow_env,$(1)))
+$(call flow_dir,$(1))/$(2).inputs: $(3) $(4) $(POST_TCL) $(FLOW_SDC) FORCE
+	$$(call stamp,$$@,$(3) $(4) $(POST_TCL) $(FLOW_SDC),$(call flow_env,$(1)))
 
 $(call flow_dir,$(1))/$(2).odb: $(call flow_dir,$(1))/$(2).inputs
 	$(call flow_env,$(1)) $$(PNR) -exit -no_init -log $(call flow_dir,$(1))/$(2).log $(4)

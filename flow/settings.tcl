@@ -170,13 +170,14 @@ proc open_stage {odb} {
   global flow_sdc platform_dir dont_use_cells signal_layers clock_layers
   read_libraries
   read_db $odb
-  set ::sdc_messages ""
-  if {[file exists $flow_sdc]} {
-    with_output_to_variable ::sdc_messages {read_sdc $flow_sdc}
-    puts -nonewline $::sdc_messages
-  } else {
-    puts "no constraints at $flow_sdc, so timing is not set up"
+  # A stage that can't read its constraints stops: placement and repair
+  # without them would run untimed.
+  if {![file readable $flow_sdc]} {
+    error "no constraints at $flow_sdc: the stage stops rather than run untimed"
   }
+  set ::sdc_messages ""
+  with_output_to_variable ::sdc_messages {read_sdc $flow_sdc}
+  puts -nonewline $::sdc_messages
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

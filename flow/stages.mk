@@ -42,8 +42,8 @@ define flow_revision
 $(eval $(call flow_stage,$(1),1_floorplan,$(FLOW_NETLIST)))
 $(eval $(call flow_stage,$(1),2_pdn,$(call flow_dir,$(1))/1_floorplan.odb))
 $(eval $(call flow_stage,$(1),3_scan_swap,$(call flow_dir,$(1))/2_pdn.odb))
-$(eval $(call flow_stage,$(1),4_place,$(call flow_dir,$(1))/3_scan_swap.odb $(wildcard $(FLOW_SDC))))
-$(eval $(call flow_stage,$(1),5_stitch,$(call flow_dir,$(1))/4_place.odb $(wildcard $(FLOW_SDC))))
+$(eval $(call flow_stage,$(1),4_place,$(call flow_dir,$(1))/3_scan_swap.odb $(FLOW_SDC)))
+$(eval $(call flow_stage,$(1),5_stitch,$(call flow_dir,$(1))/4_place.odb $(FLOW_SDC)))
 
 $(call flow_dir,$(1))/5_stitch.def: $(call flow_dir,$(1))/5_stitch.odb
 
