@@ -30,6 +30,15 @@ model = ["macros/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
 
+# RELEASED VIEWS
+[[rebuilt]]
+committed = "views/ifr_b0/ifr_engine.lef"
+built = "build/ifr_b0/views/ifr_engine.lef"
+
+[[rebuilt]]
+committed = "views/ifr_b0/ifr_engine_*.lib"
+built = "build/ifr_b0/views/ifr_engine_*.lib"
+
 # MODES
 [[mode]]
 name = "func"
