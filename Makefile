@@ -102,11 +102,22 @@ SIGNOFF_STEPS := final-a0 final-b0 views-a0 views-b0 signoff-a0 signoff-b0 vt-mi
   pin-check clock-report-a0 clock-report-b0 scan-shift-a0 scan-shift-b0 xcheck
 
 .PHONY: signoff signoff-a0 signoff-b0
-signoff-a0: $(BUILD)/ifr_a0/final.gds
-	signoff run signoff/ifr_a0.toml -j $(THREADS) --out $(BUILD)/signoff/ifr_a0
+signoff-a0: $(BUILD)/ifr_a0/final.gds views-a0
+	signoff run signoff/ifr_a0.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifr_a0
 
-signoff-b0: $(BUILD)/ifr_b0/final.gds
-	signoff run signoff/ifr_b0.toml -j $(THREADS) --out $(BUILD)/signoff/ifr_b0
+signoff-b0: $(BUILD)/ifr_b0/final.gds views-b0
+	signoff run signoff/ifr_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifr_b0
+
+# RELEASED VIEWS
+# LEF and Liberty of each revision are committed under views/, and sign-off proves them equal to the built ones.
+RELEASED_VIEWS := ifr_engine.lef ifr_engine_ss.lib ifr_engine_tt.lib ifr_engine_ff.lib
+
+.PHONY: released-views
+released-views: views
+	for revision in $(FLOW_REVISIONS); do \
+	    mkdir -p views/ifr_$$revision; \
+	    for view in $(RELEASED_VIEWS); do cp $(BUILD)/ifr_$$revision/views/$$view views/ifr_$$revision/; done; \
+	done
 
 signoff:
 	@passed=0; failed=0; \
@@ -116,6 +127,39 @@ signoff:
 	    else result=FAILED; failed=$$((failed + 1)); fi; \
 	    echo "== $$step $$result after $$((SECONDS - start)) s"; \
 	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# RELEASE
+# The whole sign-off under the release bars, with the figures recorded, and the DRC deck on further draws of
+# windows for each revision. Nothing may be open.
+DRC_SEEDS := 2 3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+RELEASE_STEPS := $(SIGNOFF_STEPS) drc-draws-a0 drc-draws-b0
+
+.PHONY: release drc-draws-a0 drc-draws-b0
+define drc_draws
+drc-draws-$(1): $(BUILD)/ifr_$(1)/final.gds
+	@status=0; for seed in $(DRC_SEEDS); do \
+	    signoff run signoff/ifr_$(1).toml -j $(THREADS) --only drc --seed $$$$seed \
+	        --out $(BUILD)/drc/ifr_$(1)_$$$$seed | tail -n 4 || status=1; \
+	done; \
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(BUILD)/signoff/ifr_$(1) \
+	    $(foreach seed,$(DRC_SEEDS),$(BUILD)/drc/ifr_$(1)_$(seed)) || status=1; \
+	exit $$$$status
+endef
+$(foreach revision,a0 b0,$(eval $(call drc_draws,$(revision))))
+
+release:
+	@passed=0; failed=0; \
+	for step in $(RELEASE_STEPS); do \
+	    echo "== $$step"; start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS="--release --record"; then \
+	        result=passed; passed=$$((passed + 1)); \
+	    else result=FAILED; failed=$$((failed + 1)); fi; \
+	    echo "== $$step $$result after $$((SECONDS - start)) s"; \
+	done; \
+	echo "== $(words $(RELEASE_STEPS)) steps after $$SECONDS s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
