@@ -62,6 +62,13 @@ fp-check-final-$(1): $(call flow_dir,$(1))/final.odb
 	CHECK_DB=$(call flow_dir,$(1))/final.odb CHECK_STAGE=final $(call flow_env,$(1)) $$(PNR) -exit -no_init \
 	  -log $(call flow_dir,$(1))/fp_check_final.log scripts/fp_check.tcl
 
+# placement with each macro outlined and named by role, for the README
+$(call flow_dir,$(1))/placement.png: $(call flow_dir,$(1))/final.odb scripts/placement_image.py
+	$(or $(PYTHON_EXE),python3) scripts/placement_image.py $(call flow_dir,$(1))/final.def $$@
+
+.PHONY: placement-image-$(1)
+placement-image-$(1): $(call flow_dir,$(1))/placement.png
+
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1) clock-report-$(1) scan-shift-$(1) fp-check-final-$(1)
 cts-$(1): $(call flow_dir,$(1))/6_cts.odb
 grt-$(1): $(call flow_dir,$(1))/7_grt.odb

@@ -1,13 +1,10 @@
-"""Count the distinct die windows that the sign-off DRC runs of one layout judged.
-
-Two runs that draw the same window clip the same shapes, so a window is known
-by the count and extent of its shapes on every layer. The union over the runs
-is printed. A run folder without clips fails the script.
-"""
 import glob
 import sys
 
 import klayout.db as db
+
+# Two runs that draw the same window clip the same shapes, so a window is known by the count and extent of its
+# shapes on every layer.
 
 
 def fingerprint(path):
