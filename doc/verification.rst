@@ -542,3 +542,36 @@ rtl/ifr_coalesce.sv. scripts/slot_states.py searches the slot accounting
 states, in none of which waiting exceeds the window, so the other arm gives
 the same result. With one line taken beyond the free slots (``--extra 1``) it
 fails, as it should.
+
+Equivalence
+-----------
+
+Two checks compare netlists with the RTL, both in functional mode (scan_en
+and test_mode held at 0, scan outputs left out).
+
+- Sign-off's equiv check compares the final netlist of each revision with the
+  synthesized netlist register by register, and every compare point is
+  proved (runs r04 and r05).
+- Sign-off's rtl check compares the final netlist with the RTL. In a run of
+  that check alone on A0's layout of commit ae21260, the same layout as
+  release 1.0, it proves 27,721 of the 27,751 compare points. The other 30 rest on 64 random runs of
+  20,000 cycles, and its points.txt lists them as undecided registers:
+  u_expand.current_lines bits 0 to 5 of each of the three entries and
+  u_expand.open_lines bits 0 to 5 of both open entries.
+- The project's own check (``make equiv``, run by CI) proves A0's
+  scan-stitched netlist equal to the RTL through the synthesis stages, with
+  no point left undecided. It does not read the routed netlist.
+
+The 30 points are the low six bits of the line counts, the population count
+of an entry's 64-bit line mask (line_count in rtl/ifr_expand.sv) and the
+counts derived from it. The RTL writes the count as a balanced tree of adds,
+and synthesis rebuilds it from full and half adders in another order, so the
+two sides share no internal signal, and a per-register proof must take the
+whole sum of 64 inputs at once. Proofs of that kind are known to exceed a
+solver's limit on XOR-heavy arithmetic, and the check stops there and falls
+back on simulation. The top bit of each count, which is set only when all 64
+lines are present, is proved. No synthesis change was made for it. The
+stitched netlist that the project's check proves has the same counting logic
+as the synthesized netlist, since scan insertion and placement touch no
+register's next-state logic there, but that is an argument and not a proof:
+on the routed netlist the 30 points are only sampled.
