@@ -131,8 +131,9 @@ signoff:
 	test $$failed -eq 0
 
 # RELEASE
-# The whole sign-off under the release bars, with the figures recorded, and the DRC deck on further draws of
-# windows for each revision. Nothing may be open.
+# The whole sign-off under the release bars, and the DRC deck on further draws of windows for each revision.
+# Nothing may be open. A release run compares the figures with runs/signoff.csv and can't write it, so after a
+# change that moves them the record is renewed first by make record, in a run of its own.
 DRC_SEEDS := 2 3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 RELEASE_STEPS := $(SIGNOFF_STEPS) drc-draws-a0 drc-draws-b0
@@ -150,11 +151,16 @@ drc-draws-$(1): $(BUILD)/ifr_$(1)/final.gds
 endef
 $(foreach revision,a0 b0,$(eval $(call drc_draws,$(revision))))
 
+.PHONY: record
+record:
+	$(MAKE) --no-print-directory signoff-a0 SIGNOFF_FLAGS=--record
+	$(MAKE) --no-print-directory signoff-b0 SIGNOFF_FLAGS=--record
+
 release:
 	@passed=0; failed=0; \
 	for step in $(RELEASE_STEPS); do \
 	    echo "== $$step"; start=$$SECONDS; \
-	    if $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS="--release --record"; then \
+	    if $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=--release; then \
 	        result=passed; passed=$$((passed + 1)); \
 	    else result=FAILED; failed=$$((failed + 1)); fi; \
 	    echo "== $$step $$result after $$((SECONDS - start)) s"; \
