@@ -47,6 +47,7 @@ vt-mix: $(NETLIST)
 # LAYOUT
 # The layout stages come from flow/stages.mk.
 include flow/stages.mk
+include flow/eco1.mk
 
 # TESTBENCH
 .PHONY: bench
@@ -97,9 +98,13 @@ signoff-early-b0: $(EARLY_B0)
 # WHOLE SIGN-OFF
 # Every level from the netlist to GDS and the hand-off views, then the sign-off command for each revision and the
 # project's own checks. A failing item stops nothing, so that one run reports everything; the closing line counts.
+# release 1.1, the ECO on the layouts of release 1.0
+ECO1_STEPS := eco1-a0 eco1-b0 views-a0-eco1 views-b0-eco1 signoff-a0-eco1 signoff-b0-eco1 fp-check-final-a0-eco1 \
+  fp-check-final-b0-eco1 pin-check-a0-eco1 pin-check-b0-eco1 pin-check-eco1 clock-report-a0-eco1 \
+  clock-report-b0-eco1 scan-shift-a0-eco1 scan-shift-b0-eco1
 SIGNOFF_STEPS := final-a0 final-b0 views-a0 views-b0 signoff-a0 signoff-b0 vt-mix fp-check-a0 fp-check-b0 \
   fp-check-final-a0 fp-check-final-b0 \
-  pin-check clock-report-a0 clock-report-b0 scan-shift-a0 scan-shift-b0 xcheck
+  pin-check clock-report-a0 clock-report-b0 scan-shift-a0 scan-shift-b0 xcheck $(ECO1_STEPS)
 
 .PHONY: signoff signoff-a0 signoff-b0
 signoff-a0: $(BUILD)/ifr_a0/final.gds views-a0
@@ -155,6 +160,8 @@ $(foreach revision,a0 b0,$(eval $(call drc_draws,$(revision))))
 record:
 	$(MAKE) --no-print-directory signoff-a0 SIGNOFF_FLAGS=--record
 	$(MAKE) --no-print-directory signoff-b0 SIGNOFF_FLAGS=--record
+	$(MAKE) --no-print-directory signoff-a0-eco1 SIGNOFF_FLAGS=--record
+	$(MAKE) --no-print-directory signoff-b0-eco1 SIGNOFF_FLAGS=--record
 
 release:
 	@passed=0; failed=0; \
