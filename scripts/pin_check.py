@@ -64,11 +64,26 @@ def main():
         description="Compare the pins and macros of A0 and B0 in chip coordinates.")
     parser.add_argument("a0_def")
     parser.add_argument("b0_def")
+    parser.add_argument("--same", action="store_true",
+                        help="the two layouts are one revision, before and after an ECO: die, pins and macros equal")
     args = parser.parse_args()
 
     units, die_a, pins_a, macros_a = read_def(args.a0_def)
     units_b, die_b, pins_b, macros_b = read_def(args.b0_def)
     faults = []
+    if args.same:
+        if (units, die_a) != (units_b, die_b):
+            faults.append(f"die differs: {die_a} and {die_b}")
+        for name in sorted(set(pins_a) | set(pins_b)):
+            if pins_a.get(name) != pins_b.get(name):
+                faults.append(f"pin {name}: {pins_a.get(name)} and {pins_b.get(name)}")
+        if macros_a != macros_b:
+            faults.append("macros moved or differ")
+        print(f"{len(pins_a)} pins, {len(macros_a)} macros compared")
+        for fault in faults[:50]:
+            print(f"FAIL {fault}")
+        print(f"pin check failed: {len(faults)} faults" if faults else "pin check passed")
+        return 1 if faults else 0
     if units != units_b:
         faults.append(f"database units differ: {units} and {units_b}")
     width = die_a[2] - die_a[0]
