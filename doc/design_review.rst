@@ -6,7 +6,10 @@ requirements and the plan. Each row is a case that failed on the plan, with
 the fix now in the specification and the test or run that covers it. Bench
 runs are named by their plusargs (doc/verification.rst). A second reading of
 the plan gave the rows marked R2, and a review of the specification after the
-changes to the resume path and the outline gave the rows marked R3.
+changes to the resume path and the outline gave the rows marked R3. The
+specification of release 1.1 (Link response check) and its ECO plan were read
+against the requirements before the patch was written, which gave the rows
+marked E.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +215,136 @@ changes to the resume path and the outline gave the rows marked R3.
      - minor
      - A typing error in the document; the port has 4 bits.
      - test=registers (byte strobes)
+   * - E-1
+     - New flops clocked from the existing flop nearest their loads would
+       take aclk leaves or the trees behind the counters' clock gates (84
+       and 77 of the 200 flops nearest u_csr.csr_rdata[0]), and the response
+       check's register would land on a leaf 180 um from the response port.
+     - serious
+     - Each unit's new flops take the clock leaf, scan enable and chain of a
+       named reference register: u_mem_if.mem_rsp_ready for the check's
+       pulse, u_csr.csr_rdata[0] for the link error registers.
+     - clock report on both ECO layouts (every port register within 30 ps),
+       sign-off clocks and equiv
+   * - E-2
+     - The 1.0 form of "a write outstanding" (writes_out or rec_out_q) misses
+       a surplus acknowledgement in the cycle after the last real one.
+     - serious
+     - The check uses writes_out + rec_out_q - ack_seen, and the
+       specification states that expression.
+     - test=resets +then=link_check (surplus acknowledgement while writes
+       are outstanding)
+   * - E-3
+     - The specification said that after an acknowledgement with no write
+       outstanding no later save completes. The write count wraps back
+       through zero instead, so every later save completes one
+       acknowledgement early, before its descriptor is acknowledged.
+     - serious
+     - The outcome is restated, and the integration notes give the software
+       rules (Link errors). The handling itself is release 1.0's, as the
+       change requires.
+     - test=resets +then=link_check (stray acknowledgement while idle, then
+       a save)
+   * - E-4
+     - A read beat with no read outstanding also stops every later resume,
+       and makes a later command drop 255 beats; only saves were named.
+     - moderate
+     - Outcome restated.
+     - test=resets +then=link_check (read beat with no read outstanding)
+   * - E-5
+     - Surplus or lost beats with correct flags had no stated outcome.
+     - moderate
+     - The specification states that a surplus is counted only when the
+       count runs out and a loss never, so software needs a command time-out.
+     - test=resets +then=link_check covers the surplus acknowledgement; an
+       extra or lost read record is not injected (listed in
+       doc/verification.rst)
+   * - E-6
+     - The software advice was wrong: detection can come after the damaged
+       save has completed, rst_n clears the evidence, and software does not
+       drive rst_n.
+     - moderate
+     - Integration notes, Link errors: read both registers first, distrust
+       every save since the flag was last clear, reset through the chip's
+       reset controller, time out commands.
+     - none (documentation)
+   * - E-7
+     - The table's "when" column did not match the RTL: an abort while idle
+       raises no cancel, so the cursor stays active and later beats are
+       judged as reads.
+     - moderate
+     - The column now follows the RTL: drop count including this beat,
+       cursor active from a resume until the next save, resume or cancel.
+     - test=resets +then=link_check (beats of a finished resume, commands
+       in the cycle of a beat)
+   * - E-8
+     - The check's timing was not given in edges, and nothing forbade an
+       acknowledgement in the cycle of its write's handshake.
+     - minor
+     - Edges are stated (taken at n, counted at n + 1, read from n + 2), and
+       the interface requires a response at the earliest one cycle after its
+       request.
+     - test=resets +then=link_check (set-wins sweep)
+   * - E-9
+     - The reset text was written against the internal reset, and the 1.0
+       rst_n row said that the link took nothing during the table clear,
+       which the 1.0 RTL never did.
+     - moderate
+     - Reset behaviour is stated in port edges and marked as true of release
+       1.0 as well.
+     - test=resets +then=link_check (beats offered around rst_n)
+   * - E-10
+     - Plain new flops on no chain break full scan.
+     - serious
+     - The new flops are SDFHx1 on scan_en, stitched ahead of their reference
+       register in its chain.
+     - scan shift of all 8 chains on both ECO netlists
+   * - E-11
+     - mem_rsp_write and mem_rsp_last have no input buffer in release 1.0.
+     - moderate
+     - The ECO adds an input buffer to each, and the unread-input entry
+       leaves the ECO configurations.
+     - sign-off structure and electrical on the ECO layouts
+   * - E-12
+     - Fill went back before repair, so repair buffers had no sites and were
+       never routed.
+     - moderate
+     - Order: free sites, place new cells with the rest locked, repair with
+       existing cells held, legalize again, fill, route.
+     - sign-off routing and DRC on the ECO layouts
+   * - E-13
+     - Taking out all fill would remove and rename 290,000 start cells.
+     - moderate
+     - Only the fill nearest each new cell (six times its width) is taken out,
+       and new fill is named ECO1_FILLER_*.
+     - sign-off frozen (placement) on the ECO layouts
+   * - E-14
+     - A count of rerouted nets does not show which nets changed.
+     - moderate
+     - The stage proves that no start cell moved or changed, and reports the
+       nets it opened. A script that compares every net's wires between the
+       two DEFs was not written; this is open (doc/eco1.rst).
+     - sign-off frozen figures; net comparison open
+   * - E-15
+     - The select in front of the read data must include the access enable.
+     - minor
+     - It does (access and the address of 0x00, 0x18 or 0x1C).
+     - sign-off equiv and rtl on the ECO layouts
+   * - E-16
+     - New loads on tapped nets with little margin, drivers held.
+     - moderate
+     - Repair may buffer the new loads, and the full slack check runs at every
+       corner in both modes. No extra tap buffers were added.
+     - sign-off slack on the ECO layouts
+   * - E-17
+     - Release 1.0's flag assertions fire on every injected mismatch.
+     - moderate
+     - The patch removes the four assertions that the check replaces.
+     - test=resets +then=link_check
+   * - E-18
+     - The interface deferred the register rules to the specification, and
+       the 1.1 views were not kept apart.
+     - minor
+     - The register rules are in the interface, and the 1.1 views are in
+       views/ifr_a0_eco1 and views/ifr_b0_eco1.
+     - sign-off rebuilt on the ECO configurations

@@ -71,6 +71,25 @@ Power
 - The SRAMs are counted at 2.5 mW for each 256x64 macro and 4 mW for each
   256x128 or 64x256 macro at full rate.
 
+Link errors
+-----------
+
+Release 1.1 counts response beats that differ from the engine's own count
+(specification, Link response check). Detection can come after the damaged
+save or resume has completed, and beats that are lost are not counted at
+all, so the chip handles a link error as follows:
+
+- Software reads LINK_ERROR and LINK_ERROR_COUNT before any reset, since
+  rst_n clears both.
+- Every save that completed since the flag was last read as clear is treated
+  as unreliable, and its thread is not resumed from that save area.
+- After a mismatch the engine's counts can be wrong, so the chip's reset
+  controller, which drives rst_n, resets the engine and the memory side of
+  its link before the next command. Software requests that reset from the
+  chip, as it does for any other block.
+- Commands are given a time-out in software, which is the only way that a
+  lost response is found.
+
 Test
 ----
 

@@ -184,7 +184,8 @@ Memory link
 Rules:
 
 - The memory side returns responses in request order: two data beats for
-  each read and one acknowledgement for each write.
+  each read and one acknowledgement for each write. A response comes at the
+  earliest in the cycle after the handshake of its request's last beat.
 - A write is acknowledged only once it is visible to every core. The engine
   reports a save complete only after every write of the save, the
   descriptor's last, has been acknowledged.
@@ -336,8 +337,8 @@ The slave is an AXI4-Lite slave on aclk with 8-bit byte addresses and 32-bit
 data. It handles one access at a time. When a write (address and data both
 taken) and a read address are waiting in the same cycle, the write is done
 first, so that the read returns the new value. Address bits 1:0 are ignored.
-Write strobes select the bytes written. An address outside the map (0x18,
-0x1C and 0x50 upward) returns SLVERR, reads zero and writes nothing. A write
+Write strobes select the bytes written. An address outside the map (0x50 upward, and
+0x18 and 0x1C in release 1.0) returns SLVERR, reads zero and writes nothing. A write
 to a read-only register returns OKAY and changes nothing. An access that the
 slave has passed to the clk domain when rst_n arrives still gets its response,
 with undefined read data, and the register then holds either its reset value
@@ -401,8 +402,9 @@ Registers
    * - 0x00
      - ID
      - RO
-     - 0x0001_0N00
-     - [7:0] version 0, [11:8] NUM_CLASSES (N), [23:16] 1
+     - 0x0001_0N01
+     - [7:0] version (1 in release 1.1, 0 in release 1.0), [11:8]
+       NUM_CLASSES (N), [23:16] 1
    * - 0x04
      - CTRL
      - RW
@@ -429,6 +431,18 @@ Registers
      - RW
      - 0x0190_0030
      - [5:0] fill-queue threshold, [25:16] latency threshold
+   * - 0x18
+     - LINK_ERROR
+     - RW1C
+     - 0
+     - [0] error: a response beat has differed from the engine's count
+       since the flag was last cleared (release 1.1)
+   * - 0x1C
+     - LINK_ERROR_COUNT
+     - RW
+     - 0
+     - [15:0] response beats that differed from the engine's count,
+       saturating at 0xFFFF (release 1.1)
    * - 0x20
      - CNT_SAVES
      - RW
@@ -491,6 +505,16 @@ Registers
      - 0
      - cycles from the edge that took the last resume command to the edge at
        which its cmd_done is high
+
+LINK_ERROR and LINK_ERROR_COUNT exist from release 1.1 on. In release 1.0
+their offsets are outside the map. A response beat that differs from the
+engine's count (specification, Link response check) and is taken at edge n
+sets LINK_ERROR.error and adds one to LINK_ERROR_COUNT at edge n + 1. The
+count holds at 0xFFFF. A write of 1 to LINK_ERROR.error (with wstrb[0] set)
+clears it, unless a mismatch sets it at the same edge, and a write of 0
+changes nothing. A write to LINK_ERROR_COUNT loads the written bytes, under
+the strobes, plus a mismatch of the same edge, held at 0xFFFF. rst_n clears
+both, aresetn neither.
 
 Counters are 32 bits and wrap. A write to a counter loads the written value
 plus the increment of the cycle in which the write takes effect, so no event

@@ -12,6 +12,13 @@ Port and register details are in the interface specification
 (doc/interface.rst). Chip-level rules are in the integration notes
 (doc/integration.rst).
 
+This specification describes release 1.1. It differs from release 1.0 in one
+respect: the engine compares every response beat that it takes with its own
+count and reports mismatches in two new registers (Link response check), and
+the ID register gives version 1. Release 1.0 counted the beats in the same way
+and checked the flags by simulation assertions only. Everything else, the
+handling of every beat included, is the same in both releases.
+
 Normal operation
 ----------------
 
@@ -340,8 +347,8 @@ descriptor to base. The engine keeps a count of writes without an
 acknowledgement, and the save completes when it reaches zero after the
 descriptor's write. save_done follows the last acknowledgement by two cycles,
 because both link handshakes are registered. Beats are counted by the engine,
-and mem_rsp_last and mem_rsp_write are checked against that count by
-assertions only.
+and mem_rsp_last and mem_rsp_write are compared with that count (Link
+response check).
 
 On a resume the engine first requests the descriptor, then records 0 to S-1
 of every class in class order, where S = floor(32 / NUM_CLASSES). These make
@@ -380,6 +387,95 @@ the classes before k, so the expander finishes them, reaches k and drains
 k's ring, and the held record then passes. Assertions check that a ring write
 always finds room and that a later record of a class not yet being expanded
 is held only while that class is waiting.
+
+Link response check
+~~~~~~~~~~~~~~~~~~~
+
+The engine decides what a response beat is from its own count, never from
+the beat's flags, and the count stays authoritative. In release 1.1 it also
+compares each beat that it takes (mem_rsp_valid and mem_rsp_ready high at an
+edge) with what the count expects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - the beat is taken as
+     - when
+     - expected mem_rsp_write
+     - expected mem_rsp_last
+     - and
+   * - a dropped read beat
+     - the drop count, which includes this beat, is not zero
+     - 0
+     - 1 if the drop count is odd (a record's second beat), else 0
+     - none
+   * - a read beat
+     - no beat is to be dropped, and the cursor is active: from a resume
+       command until the next save command, resume command or cancel (an
+       abort taken while idle does not end it)
+     - 0
+     - 1 on the second beat of the record at the cursor, else 0
+     - the read beats outstanding, counted from the cycle in which each read
+       is loaded into the request register, are not zero
+   * - an acknowledgement
+     - every other beat
+     - 1
+     - 1
+     - writes_out + rec_out_q - ack_seen is not zero: the writes issued,
+       less the acknowledgements taken before this beat
+
+A beat that differs in any of these is a mismatch. A mismatch taken at edge
+n is registered at edge n, and at edge n + 1 it sets the sticky flag
+LINK_ERROR.error and adds one to LINK_ERROR_COUNT, which saturates at 65,535
+(doc/interface.rst, Registers). A register read performed at edge n + 2 or
+later returns the new values. The beat is handled as in release 1.0:
+
+- A read beat with mem_rsp_write set, or with mem_rsp_last in the wrong
+  place, is kept or dropped as the count says, so its data is expanded as
+  that record's beat.
+- A read beat with no read outstanding (after the last record of a resume,
+  or before the descriptor's request) is counted as a read. The read count
+  wraps to 255, above the limit of outstanding reads, so no later resume
+  issues a request and no later save writes, and a later command drops 255
+  beats. Only rst_n recovers the engine.
+- A dropped beat with a wrong flag is dropped.
+- An acknowledgement with a wrong flag is counted as an acknowledgement, so
+  read data that arrives during a save counts as one.
+- An acknowledgement with no write outstanding wraps the write count. The
+  next save's writes bring it back through zero one acknowledgement early,
+  so that save, and every later one until rst_n, reports completion before
+  its descriptor has been acknowledged. Each of those saves' last
+  acknowledgement is then taken with no write outstanding and counts a
+  mismatch.
+
+Beats whose flags are right but whose number is wrong are found only by the
+count. An extra acknowledgement while writes are outstanding looks like the
+oldest write's, so the save can complete early, and the surplus is counted
+when the last real acknowledgement finds the count at zero. An extra read
+record during a resume shifts every later record by one, and shows when the
+count runs out. A lost read record or a lost acknowledgement is never
+counted: the resume or save then waits, and only a command time-out in
+software finds it. Detection can therefore come after the damaged command
+has completed, and a mismatch can also come with no command in progress.
+The software rules are in the integration notes (Link errors).
+
+A beat that is taken in the cycle of a command (save, resume, or an abort
+that cancels a resume) is judged by the count before the command, as the
+last beat of the old resume. The flag and the counter are cleared by the
+engine's internal reset, and so is a mismatch that has been registered but
+not yet counted. rst_n enters through a two-flop synchronizer, so
+mem_rsp_ready stays high for two or three edges after the rst_n port falls,
+and a beat taken then is still judged. mem_rsp_ready is low during the
+internal reset and rises at the third edge after the rst_n port rises. From
+then on, during the table clear too, the engine takes any beat. The memory
+side sends nothing after rst_n for a request made before it, so such a beat
+is an acknowledgement with no write outstanding, and a mismatch. A write of
+1 to the flag that is performed at edge n + 1 leaves it set, since the
+mismatch wins.
+
+This part of the resets was the same in release 1.0, whose specification said
+that the link took nothing during the table clear. The response port took
+beats then as it does now.
 
 Read buffer
 ~~~~~~~~~~~
@@ -553,9 +649,12 @@ domains through two-flop synchronizers. All other flops reset synchronously.
      - 4 clk cycles
      - resets every clk-domain register, the configuration and counters
        included, and the memory side of the link. The engine then clears the
-       tag macros (256 cycles) before cmd_ready rises. Walk, link and command
-       ports accept nothing during reset and the clear, and the AXI4-Lite
-       slave accepts no new address while the clk domain is in reset.
+       tag macros (256 cycles) before cmd_ready rises. Walk and command
+       ports accept nothing during reset and the clear, and the link sends
+       no request then. The response port takes beats from the third edge
+       after the rst_n port rises (Link response check), in release 1.0
+       too. The AXI4-Lite slave accepts no new address while the clk domain
+       is in reset.
    * - aresetn
      - 4 aclk cycles
      - resets the AXI4-Lite slave. An access already passed to the clk domain
