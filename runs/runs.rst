@@ -101,3 +101,23 @@ Records:
   it needed.
 - r04_signoff.rst: the sign-off of both revisions at RTL freeze.
 - r05_clean_signoff.rst: make signoff in a fresh clone, every step passed.
+   * - r06
+     - f493662 (v1.0)
+     - A0, release 1.0
+     - sign-off --release, PASS
+     - +10.6
+     - 0
+     - +3.8
+     - 0
+     - 0 (142 of 400 windows over three draws)
+     - 5,852
+   * - r06
+     - f493662 (v1.0)
+     - B0, release 1.0
+     - sign-off --release, PASS
+     - +41.8
+     - 0
+     - +1.9
+     - 0
+     - 0 (137 of 368 windows over three draws)
+     - 5,858
