@@ -90,17 +90,6 @@ violations where no deck ran. Area is the standard cells' area without fill.
      - 0
      - 0
      - 5,858
-
-Records:
-
-- r01_first_signoff_a0.rst: the first whole sign-off, which found the missing
-  port buffers, a hold margin, the scan ports' func budget and two
-  configuration entries.
-- r02_sizing.rst: synthesis at every class count and the choice of six.
-- r03_freeze_outline.rst: the outline at RTL freeze and the floorplan changes
-  it needed.
-- r04_signoff.rst: the sign-off of both revisions at RTL freeze.
-- r05_clean_signoff.rst: make signoff in a fresh clone, every step passed.
    * - r06
      - f493662 (v1.0)
      - A0, release 1.0
@@ -121,3 +110,15 @@ Records:
      - 0
      - 0 (137 of 368 windows over three draws)
      - 5,858
+
+Records:
+
+- r01_first_signoff_a0.rst: the first whole sign-off, which found the missing
+  port buffers, a hold margin, the scan ports' func budget and two
+  configuration entries.
+- r02_sizing.rst: synthesis at every class count and the choice of six.
+- r03_freeze_outline.rst: the outline at RTL freeze and the floorplan changes
+  it needed.
+- r04_signoff.rst: the sign-off of both revisions at RTL freeze.
+- r05_clean_signoff.rst: make signoff in a fresh clone, every step passed.
+- r06_release_1_0.rst: release 1.0, make release in a fresh clone of v1.0.
