@@ -3,6 +3,9 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 
+# options of the router's repair for the release 1.1 ECO stage
+ECO_REPAIR_HOOK := tools/eco_repair.tcl
+
 # SYNTHESIS
 # The run record makes the exit code tell how the run ended, so a run that stopped early fails the target.
 define synthesize
