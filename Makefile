@@ -101,7 +101,7 @@ signoff-early-b0: $(EARLY_B0)
 # release 1.1, the ECO on the layouts of release 1.0
 ECO1_STEPS := eco1-a0 eco1-b0 views-a0-eco1 views-b0-eco1 signoff-a0-eco1 signoff-b0-eco1 fp-check-final-a0-eco1 \
   fp-check-final-b0-eco1 pin-check-a0-eco1 pin-check-b0-eco1 pin-check-eco1 clock-report-a0-eco1 \
-  clock-report-b0-eco1 scan-shift-a0-eco1 scan-shift-b0-eco1
+  clock-report-b0-eco1 scan-shift-a0-eco1 scan-shift-b0-eco1 net-check-a0-eco1 net-check-b0-eco1
 SIGNOFF_STEPS := final-a0 final-b0 views-a0 views-b0 signoff-a0 signoff-b0 vt-mix fp-check-a0 fp-check-b0 \
   fp-check-final-a0 fp-check-final-b0 \
   pin-check clock-report-a0 clock-report-b0 scan-shift-a0 scan-shift-b0 xcheck $(ECO1_STEPS)

@@ -223,7 +223,10 @@ marked E.
      - serious
      - Each unit's new flops take the clock leaf, scan enable and chain of a
        named reference register: u_mem_if.mem_rsp_ready for the check's
-       pulse, u_csr.csr_rdata[0] for the link error registers.
+       pulse, u_csr.csr_rdata[0] for the link error registers. Since the
+       17 link error registers on that leaf broke the clock slew limit
+       (r07), they take a leaf buffer of their own on the same parent net
+       (doc/eco1.rst).
      - clock report on both ECO layouts (every port register within 30 ps),
        sign-off clocks and equiv
    * - E-2
@@ -321,10 +324,12 @@ marked E.
    * - E-14
      - A count of rerouted nets does not show which nets changed.
      - moderate
-     - The stage proves that no start cell moved or changed, and reports the
-       nets it opened. A script that compares every net's wires between the
-       two DEFs was not written; this is open (doc/eco1.rst).
-     - sign-off frozen figures; net comparison open
+     - The stage proves that no start cell moved or changed and lists the
+       nets it opened; scripts/net_wires.py compares every net's connections
+       and wires between the two DEFs, names each changed net as new, opened
+       or moved by the router, and fails on a connection change outside the
+       list (doc/eco1.rst).
+     - make net-check-a0-eco1 and net-check-b0-eco1; sign-off frozen figures
    * - E-15
      - The select in front of the read data must include the access enable.
      - minor

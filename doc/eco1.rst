@@ -57,15 +57,28 @@ release 1.0's final database of each revision and:
 1. applies the patch;
 2. places each new cell at the mean place of the cells on its nets, found by
    repeated averaging with the existing cells fixed;
-3. takes out the fill nearest each new cell (six times its width) and
+3. gives the new registers of a clock leaf that takes more than four of
+   them a leaf buffer of their own (eco1_clkbuf_leaf_N): the master of the
+   leaf's driver, on that driver's input net, at the middle of the
+   registers. The 17 registers of ifr_csr so leave u_csr.csr_rdata[0]'s
+   leaf with its released load; the one of ifr_mem_if stays on its
+   reference leaf. With all of them on the reference leaves, sign-off's
+   clock slew was 93.8 ps at TT on A0 and 61.0 ps on B0, against 60 (r07);
+4. takes out the fill nearest each new cell (six times its width) and
    legalizes the new cells with every other cell locked;
-4. repairs design rules, setup (with 40 ps in hand) and hold with every
+5. repairs design rules, setup (with 40 ps in hand) and hold with every
    existing cell held in place and size, so that only new cells are sized
-   and only buffers are added, and legalizes those;
-5. proves that no cell of release 1.0 moved, changed or went away;
-6. fills the remaining gaps (ECO1_FILLER_*), removes the wires of every net
-   that it opened and routes them incrementally;
-7. writes the database, DEF, netlist and SPEF and reports the slack. GDS and
+   and only buffers are added, and legalizes those. Setup repair prices
+   period higher against area than the flow does (the router's settings
+   for this stage are in tools/eco_repair.tcl): at the default it stopped with the patch's paths 11.2 ps short at SS on
+   A0 (the stage's extraction), since further steps cost more area than
+   the period they gained was worth, while it reported the room as not
+   short (16,681 um2 free);
+6. proves that no cell of release 1.0 moved, changed or went away;
+7. fills the remaining gaps (ECO1_FILLER_*), removes the wires of every net
+   that it opened, lists those nets (eco1_opened_nets.txt) and routes them
+   incrementally;
+8. writes the database, DEF, netlist and SPEF and reports the slack. GDS and
    hand-off views follow as in release 1.0.
 
 Sign-off proves the result against the 1.1 netlist (equiv) and the 1.1 RTL
@@ -77,6 +90,15 @@ resized or removed, at most 505 cells added (the patch's 337 and half as
 many again for repair) and at most 800 nets rerouted (the 630 or so that the
 stage opens and a quarter more that the router may move beside them).
 
-Not done: a comparison of every net's wires between the two layouts, which
-would show which nets the router moved beside the opened ones. The stage
-lists the nets that it opens, and sign-off counts the nets rerouted.
+Every net against release 1.0
+-----------------------------
+
+scripts/net_wires.py (make net-check-a0-eco1, net-check-b0-eco1) reads the
+NETS sections of release 1.0's DEF and of the ECO's DEF and sorts each net as
+unchanged, new, opened by the stage, or moved by the router (same
+connections, other wires, not opened). It fails when a net of release 1.0 is
+gone, when a new net or a net whose connections changed is missing from the
+stage's list, when the list names a net that the layout lacks, or when a line
+of either NETS section can't be read. Its report (net_wires.txt beside the
+layout) names every changed net with its class. It was seen to fail on a
+list with one opened net left out and on a DEF cut short (runs/r08).

@@ -42,14 +42,14 @@ eco1-bench: $(ECO1)/design.json
 # revision
 define eco1_revision
 $(call flow_dir,$(1)_eco1)/eco1.inputs: $(call flow_dir,$(1))/final.odb $(ECO1_NETLIST) flow/eco1.tcl \
-  scripts/eco1_patch.py $(POST_TCL) $(FLOW_SDC) FORCE
+  scripts/eco1_patch.py $(POST_TCL) $(FLOW_SDC) $(ECO_REPAIR_HOOK) FORCE
 	$$(call stamp,$$@,$(call flow_dir,$(1))/final.odb $(call flow_dir,$(1))/final.v $(ECO1_NETLIST) flow/eco1.tcl \
-	  scripts/eco1_patch.py $(POST_TCL) $(FLOW_SDC),eco1 $(1))
+	  scripts/eco1_patch.py $(POST_TCL) $(FLOW_SDC) $(ECO_REPAIR_HOOK),eco1 $(1))
 
 $(call flow_dir,$(1)_eco1)/final.odb: $(call flow_dir,$(1)_eco1)/eco1.inputs
 	python3 scripts/eco1_patch.py $(call flow_dir,$(1))/final.v $(ECO1_NETLIST) $(call flow_dir,$(1)_eco1)/patch.tcl
 	ECO_START=$(call flow_dir,$(1))/final.odb ECO_PATCH=$(call flow_dir,$(1)_eco1)/patch.tcl \
-	  REVISION=$(call flow_upper,$(1)) RESULTS=$(call flow_dir,$(1)_eco1) NETLIST=$(ECO1_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+	  ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) REVISION=$(call flow_upper,$(1)) RESULTS=$(call flow_dir,$(1)_eco1) NETLIST=$(ECO1_NETLIST) FLOW_SDC=$(FLOW_SDC) \
 	  $$(PNR) -exit -no_init -log $(call flow_dir,$(1)_eco1)/eco1.log flow/eco1.tcl
 
 $(call flow_dir,$(1)_eco1)/gds.inputs: $(call flow_dir,$(1)_eco1)/final.odb flow/gds.py FORCE
@@ -91,7 +91,7 @@ $(call flow_dir,$(1)_eco1)/scan_shift/result.log: $(call flow_dir,$(1)_eco1)/fin
 	mv $$@.run $$@
 
 .PHONY: eco1-$(1) views-$(1)-eco1 signoff-$(1)-eco1 clock-report-$(1)-eco1 scan-shift-$(1)-eco1 \
-  fp-check-final-$(1)-eco1 pin-check-$(1)-eco1
+  fp-check-final-$(1)-eco1 pin-check-$(1)-eco1 net-check-$(1)-eco1
 eco1-$(1): $(call flow_dir,$(1)_eco1)/final.gds
 views-$(1)-eco1: $(call flow_dir,$(1)_eco1)/views/ifr_engine.lef \
   $(foreach corner,$(VIEW_CORNERS),$(call flow_dir,$(1)_eco1)/views/ifr_engine_$(corner).lib)
@@ -102,6 +102,11 @@ fp-check-final-$(1)-eco1: $(call flow_dir,$(1)_eco1)/final.odb
 	CHECK_DB=$(call flow_dir,$(1)_eco1)/final.odb CHECK_STAGE=final REVISION=$(call flow_upper,$(1)) \
 	  RESULTS=$(call flow_dir,$(1)_eco1) NETLIST=$(ECO1_NETLIST) FLOW_SDC=$(FLOW_SDC) \
 	  $$(PNR) -exit -no_init -log $(call flow_dir,$(1)_eco1)/fp_check_final.log scripts/fp_check.tcl
+
+# every net's connections and wires against release 1.0's layout
+net-check-$(1)-eco1: $(call flow_dir,$(1)_eco1)/final.odb $(call flow_dir,$(1))/final.odb
+	$(PYTHON) scripts/net_wires.py $(call flow_dir,$(1))/final.def $(call flow_dir,$(1)_eco1)/final.def \
+	  $(call flow_dir,$(1)_eco1)/eco1_opened_nets.txt $(call flow_dir,$(1)_eco1)/net_wires.txt
 
 pin-check-$(1)-eco1: $(call flow_dir,$(1)_eco1)/final.odb $(call flow_dir,$(1))/final.odb
 	$(PYTHON) scripts/pin_check.py --same $(call flow_dir,$(1))/final.def $(call flow_dir,$(1)_eco1)/final.def

@@ -219,6 +219,65 @@ foreach name $eco_cells {
   $inst setPlacementStatus PLACED
 }
 
+# CLOCK LEAVES
+# With all new registers on their reference leaves, the leaf that took
+# seventeen of them broke the clock slew limit (93.8 ps against 60 at TT on
+# A0). A leaf that takes more than four new registers therefore hands them to
+# a leaf buffer of their own: the master of the leaf's driver, on the
+# driver's input net, at the middle of those registers, so that their clock
+# arrives as their neighbours' does and the leaf keeps its released load.
+set leaf_share 4
+set new_leaves {}
+foreach cell $eco_clocked {
+  set leaf [[[$block findInst $cell] findITerm CLK] getNet]
+  dict lappend new_leaves [$leaf getName] $cell
+}
+set leaf_buffers {}
+dict for {leaf_name cells} $new_leaves {
+  if {[llength $cells] <= $leaf_share} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [[$block findNet $leaf_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "clock leaf $leaf_name has no driving cell"
+  }
+  set inputs {}
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] != 1} {
+    error "the driver of clock leaf $leaf_name is not a buffer"
+  }
+  set input [lindex $inputs 0]
+  set number [expr {[llength $leaf_buffers] + 1}]
+  set buffer eco1_clkbuf_leaf_$number
+  set buffer_net eco1_clknet_leaf_$number
+  if {[$block findInst $buffer] ne "NULL"} {
+    error "ECO cell $buffer exists already"
+  }
+  eco_net $buffer_net
+  [$block findNet $buffer_net] setSigType CLOCK
+  set inst [odb::dbInst_create $block [[$driver getInst] getMaster] $buffer]
+  eco_connect $buffer [[$input getMTerm] getName] [[$input getNet] getName]
+  eco_connect $buffer [[$driver getMTerm] getName] $buffer_net
+  set points {}
+  foreach cell $cells {
+    eco_rewire $cell CLK $buffer_net
+    lappend points [dict get $place $cell]
+  }
+  $inst setLocation {*}[mean_point $points]
+  $inst setPlacementStatus PLACED
+  lappend leaf_buffers $buffer
+  puts "clock leaf $leaf_name: [llength $cells] new registers moved to $buffer ([[$inst getMaster] getName])"
+}
+
 # Fill is taken out only nearest each new cell, six times its width, so
 # that the rest of the rows stay as released. Every other cell is locked
 # while the new ones are legalized.
@@ -312,11 +371,18 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 repair_design
 check_start "design repair"
-set repair_options {-skip_cell_moves -skip_placing_again}
+# Options of the router's repair that OpenROAD's repair_timing lacks (cells
+# of release 1.0 stay where they are; ends that meet hold are left alone; a
+# price of area against period) come from a hook that ECO_REPAIR_HOOK names.
+set repair_options {}
+set hold_options {}
+if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
+  source $::env(ECO_REPAIR_HOOK)
+}
 repair_timing -setup -setup_margin 40 {*}$repair_options
 check_start "setup repair"
 report_checks -path_delay min -scenes $fast -group_path_count 5 -format end
-repair_timing -hold -hold_margin 2 -hold_missed_only {*}$repair_options
+repair_timing -hold -hold_margin 2 {*}$hold_options {*}$repair_options
 check_start "hold repair"
 unset_dont_touch $held_cells
 dict for {inst status} $held_status {
@@ -339,8 +405,11 @@ foreach name [new_cells] {
     }
   }
 }
+# Their names go to eco1_opened_nets.txt, which scripts/net_wires.py holds
+# against a comparison of every net between the two layouts.
 set rerouted 0
-foreach net_name [dict keys $eco_touched] {
+set opened_list [open $results_dir/eco1_opened_nets.txt w]
+foreach net_name [lsort [dict keys $eco_touched]] {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     continue
@@ -348,8 +417,10 @@ foreach net_name [dict keys $eco_touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  puts $opened_list $net_name
   incr rerouted
 }
+close $opened_list
 puts "nets to route: $rerouted"
 filler_placement -prefix ECO1_FILLER_ $filler_cells
 global_connect
