@@ -87,6 +87,10 @@ EARLY_B0 ?= $(NETLIST)
 signoff-ci:
 	signoff run signoff/ifr_a0.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/ci/so_a0
 
+# the same checks on release 1.1's patched copy of the sources
+signoff-ci-eco1: eco1-bench-ready
+	signoff run signoff/ifr_a0_eco1.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/ci/so_a0_eco1
+
 signoff-early: signoff-early-a0 signoff-early-b0
 
 signoff-early-a0: $(EARLY_A0)
@@ -178,7 +182,7 @@ release:
 
 # CI
 # Every step runs, also after one has failed, and the last line counts them.
-CI_STEPS := signoff-ci synth vt-mix place-a0 place-b0 equiv equiv-fault signoff-early-a0 signoff-early-b0 \
+CI_STEPS := signoff-ci signoff-ci-eco1 synth vt-mix place-a0 place-b0 equiv equiv-fault signoff-early-a0 signoff-early-b0 \
   fp-check-a0 fp-check-b0 pin-check
 
 .PHONY: ci

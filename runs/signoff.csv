@@ -14,19 +14,19 @@ ifr_a0,synth_cells,30697
 ifr_a0,timed_endpoints,38038
 ifr_a0,wire_length_um,333706
 ifr_a0_eco1,bench_restore_cycles,8304
-ifr_a0_eco1,cell_area_um2,5899.75
+ifr_a0_eco1,cell_area_um2,5894.5
 ifr_a0_eco1,core_area_um2,35958.3
 ifr_a0_eco1,die_area_um2,36578.3
 ifr_a0_eco1,excepted_endpoints,8
 ifr_a0_eco1,exceptions,8
-ifr_a0_eco1,hold_slack_ns,0.003844
+ifr_a0_eco1,hold_slack_ns,0.003827
 ifr_a0_eco1,max_delays_ns,1
 ifr_a0_eco1,period_ns,1
-ifr_a0_eco1,power_mw,69.4945
-ifr_a0_eco1,setup_slack_ns,0.010756
+ifr_a0_eco1,power_mw,69.4996
+ifr_a0_eco1,setup_slack_ns,0.010204
 ifr_a0_eco1,synth_cells,31429
 ifr_a0_eco1,timed_endpoints,38110
-ifr_a0_eco1,wire_length_um,340908
+ifr_a0_eco1,wire_length_um,340531
 ifr_b0,bench_restore_cycles,8304
 ifr_b0,cell_area_um2,5857.88
 ifr_b0,core_area_um2,34158.8
@@ -42,16 +42,16 @@ ifr_b0,synth_cells,30697
 ifr_b0,timed_endpoints,38038
 ifr_b0,wire_length_um,324743
 ifr_b0_eco1,bench_restore_cycles,8304
-ifr_b0_eco1,cell_area_um2,5904.1
+ifr_b0_eco1,cell_area_um2,5903.98
 ifr_b0_eco1,core_area_um2,34158.8
 ifr_b0_eco1,die_area_um2,34749.4
 ifr_b0_eco1,excepted_endpoints,8
 ifr_b0_eco1,exceptions,8
-ifr_b0_eco1,hold_slack_ns,0.001953
+ifr_b0_eco1,hold_slack_ns,0.001906
 ifr_b0_eco1,max_delays_ns,1
 ifr_b0_eco1,period_ns,1
-ifr_b0_eco1,power_mw,69.5002
-ifr_b0_eco1,setup_slack_ns,0.039915
+ifr_b0_eco1,power_mw,69.5098
+ifr_b0_eco1,setup_slack_ns,0.028961
 ifr_b0_eco1,synth_cells,31429
 ifr_b0_eco1,timed_endpoints,38110
-ifr_b0_eco1,wire_length_um,331301
+ifr_b0_eco1,wire_length_um,331260
