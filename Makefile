@@ -51,11 +51,19 @@ include flow/eco1.mk
 
 # TESTBENCH
 .PHONY: bench
+# A run passes only when its last line is BENCH PASS and no line says BENCH FAIL: the simulator's exit code alone
+# does not tell, since the bench ends every run with $finish.
+bench_verdict = grep -q 'BENCH FAIL' $(1) && { echo "bench run $$plusargs failed"; exit 1; }; \
+	    test "$$(tail -n 1 $(1))" = "BENCH PASS" || { echo "bench run $$plusargs did not end in BENCH PASS"; exit 1; }
+
 bench: $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
+	mkdir -p $(BUILD)
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
 	while read -r plusargs; do \
 	    echo "run $$plusargs"; \
-	    $(call simulate,$(BENCH_TOP),$(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES),$$plusargs); \
+	    $(call simulate,$(BENCH_TOP),$(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES),$$plusargs) > $(BUILD)/bench.log 2>&1; \
+	    tail -n 3 $(BUILD)/bench.log; \
+	    $(call bench_verdict,$(BUILD)/bench.log); \
 	done
 
 # EQUIVALENCE

@@ -543,6 +543,40 @@ states, in none of which waiting exceeds the window, so the other arm gives
 the same result. With one line taken beyond the free slots (``--extra 1``) it
 fails, as it should.
 
+Release 1.1
+-----------
+
+The 1.1 bench is the 1.0 bench with eco/eco1.patch applied: its memory model
+can corrupt the write flag, the last flag or both on chosen beats (read
+beats, acknowledgements, dropped beats, and stray beats offered while idle
+or during reset), and the directed test link_check runs after resets in one
+run (``+test=resets +then=link_check``), since the design check allows
+twelve runs. Its cases, in order: acknowledgements with wrong flags in a
+save; the flag held across clean commands until a write of 1; writes of the
+counter with byte strobes; kept read beats with wrong flags in a resume,
+expanded as their records' beats; dropped beats of a resume cancelled by a
+save and by an abort; clean and corrupted beats in the cycle of a cancelling
+resume, save or abort; beats of a finished resume; a clear and a counter
+load against a mismatch in each nearby cycle; saturation at 65,535; an
+acknowledgement with no write outstanding and the saves after it; rst_n
+clearing both registers, with a mismatch taken as the reset arrives not
+counted; a read beat with no read outstanding; a surplus acknowledgement
+while writes are outstanding; and a beat offered during reset and withdrawn
+in the first cycle after it. After each step it reads LINK_ERROR and
+LINK_ERROR_COUNT and compares them with the count that the bench expects.
+On the 1.0 RTL the 1.1 bench fails (runs/r08/bench_on_1_0_rtl.txt): reads
+of 0x18 and 0x1C answer with an error response and the ID register reads
+version 0. ``make bench`` and ``make eco1-bench`` fail a run that prints
+BENCH FAIL or does not end in BENCH PASS, as sign-off's bench check does; the
+simulator's exit code alone does not tell.
+
+On the ECO levels' sources (record runs of r08): 13 tests pass, the
+workload gives 8,304 restore cycles, lines and branches are covered 100%,
+and the mutants are 28 of 30 (all) and 19 of 20 (control) caught, the
+survivors being the three of release 1.0 listed above (write_turn, the
+pacer's allowance, clear_set). The bench injects no extra or lost read
+record (review row E-5).
+
 Equivalence
 -----------
 

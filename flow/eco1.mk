@@ -35,7 +35,9 @@ eco1-bench: $(ECO1)/design.json
 	while read -r plusargs; do \
 	    echo "run $$plusargs"; \
 	    $(call simulate,$(BENCH_TOP),$(ECO1_RTL) $(MACRO_MODELS) \
-	        $(addprefix $(ECO1_SRC)/,$(BENCH_FILES)),$$plusargs); \
+	        $(addprefix $(ECO1_SRC)/,$(BENCH_FILES)),$$plusargs) > $(ECO1)/bench.log 2>&1; \
+	    tail -n 3 $(ECO1)/bench.log; \
+	    $(call bench_verdict,$(ECO1)/bench.log); \
 	done
 
 # ECO STAGE
