@@ -153,20 +153,21 @@ signoff:
 # change that moves them the record is renewed first by make record, in a run of its own.
 DRC_SEEDS := 2 3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-RELEASE_STEPS := $(SIGNOFF_STEPS) drc-draws-a0 drc-draws-b0
+RELEASE_STEPS := $(SIGNOFF_STEPS) drc-draws-a0 drc-draws-b0 drc-draws-a0_eco1 drc-draws-b0_eco1
 
-.PHONY: release drc-draws-a0 drc-draws-b0
+.PHONY: release drc-draws-a0 drc-draws-b0 drc-draws-a0_eco1 drc-draws-b0_eco1
 define drc_draws
 drc-draws-$(1): $(BUILD)/ifr_$(1)/final.gds
-	@status=0; for seed in $(DRC_SEEDS); do \
+	@mkdir -p $(BUILD)/drc; status=0; for seed in $(DRC_SEEDS); do \
 	    signoff run signoff/ifr_$(1).toml -j $(THREADS) --only drc --seed $$$$seed \
-	        --out $(BUILD)/drc/ifr_$(1)_$$$$seed | tail -n 4 || status=1; \
+	        --out $(BUILD)/drc/ifr_$(1)_$$$$seed > $(BUILD)/drc/ifr_$(1)_$$$$seed.log 2>&1 || status=1; \
+	    tail -n 4 $(BUILD)/drc/ifr_$(1)_$$$$seed.log; \
 	done; \
 	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(BUILD)/signoff/ifr_$(1) \
 	    $(foreach seed,$(DRC_SEEDS),$(BUILD)/drc/ifr_$(1)_$(seed)) || status=1; \
 	exit $$$$status
 endef
-$(foreach revision,a0 b0,$(eval $(call drc_draws,$(revision))))
+$(foreach level,a0 b0 a0_eco1 b0_eco1,$(eval $(call drc_draws,$(level))))
 
 .PHONY: record
 record:
