@@ -131,3 +131,9 @@ released-views-eco1: views-a0-eco1 views-b0-eco1
 	        cp $(BUILD)/ifr_$${revision}_eco1/views/$$view views/ifr_$${revision}_eco1/; \
 	    done; \
 	done
+
+# picture of A0's ECO layout, as for release 1.0
+.PHONY: placement-image-a0-eco1
+placement-image-a0-eco1: $(call flow_dir,a0_eco1)/final.odb scripts/placement_image.py
+	$(or $(PYTHON_EXE),python3) scripts/placement_image.py $(call flow_dir,a0_eco1)/final.def \
+	  $(call flow_dir,a0_eco1)/placement.png

@@ -110,6 +110,86 @@ violations where no deck ran. Area is the standard cells' area without fill.
      - 0
      - 0 (137 of 368 windows over three draws)
      - 5,858
+   * - r07
+     - 6c80856
+     - A0, release 1.1 ECO
+     - sign-off --record, FAIL (clock slew 93.8 ps)
+     - +10.8
+     - 0
+     - +3.8
+     - not reported (incremental)
+     - 0
+     - 5,900
+   * - r07
+     - 6c80856
+     - B0, release 1.1 ECO
+     - sign-off --record, FAIL (clock slew 61.0 ps)
+     - +39.9
+     - 0
+     - +2.0
+     - not reported (incremental)
+     - 0
+     - 5,904
+   * - r08
+     - 616667b
+     - A0, release 1.1 ECO
+     - sign-off --record, PASS
+     - +10.2
+     - 0
+     - +3.8
+     - not reported (incremental)
+     - 0
+     - 5,895
+   * - r08
+     - 616667b
+     - B0, release 1.1 ECO
+     - sign-off --record, PASS
+     - +29.0
+     - 0
+     - +1.9
+     - not reported (incremental)
+     - 0
+     - 5,904
+   * - r08
+     - 616667b (v1.1)
+     - A0, release 1.0
+     - sign-off --release, PASS
+     - +10.6
+     - 0
+     - +3.8
+     - 0
+     - 0 (142 of 400 windows over three draws)
+     - 5,852
+   * - r08
+     - 616667b (v1.1)
+     - B0, release 1.0
+     - sign-off --release, PASS
+     - +41.8
+     - 0
+     - +1.9
+     - 0
+     - 0 (137 of 368 windows over three draws)
+     - 5,858
+   * - r08
+     - 616667b (v1.1)
+     - A0, release 1.1 ECO
+     - sign-off --release, PASS
+     - +10.2
+     - 0
+     - +3.8
+     - not reported (incremental)
+     - 0 (142 of 400 windows over three draws)
+     - 5,895
+   * - r08
+     - 616667b (v1.1)
+     - B0, release 1.1 ECO
+     - sign-off --release, PASS
+     - +29.0
+     - 0
+     - +1.9
+     - not reported (incremental)
+     - 0 (137 of 368 windows over three draws)
+     - 5,904
 
 Records:
 
@@ -122,3 +202,8 @@ Records:
 - r04_signoff.rst: the sign-off of both revisions at RTL freeze.
 - r05_clean_signoff.rst: make signoff in a fresh clone, every step passed.
 - r06_release_1_0.rst: release 1.0, make release in a fresh clone of v1.0.
+- r07_eco1.rst: release 1.1 built as an ECO, one sign-off of each ECO level,
+  failing only clock slew.
+- r08_release_1_1.rst: the clock leaf of the new registers, the net
+  comparison, and release 1.1, make release of all four levels in a fresh
+  clone.
