@@ -48,6 +48,7 @@ vt-mix: $(NETLIST)
 # The layout stages come from flow/stages.mk.
 include flow/stages.mk
 include flow/eco1.mk
+include flow/fast.mk
 
 # TESTBENCH
 .PHONY: bench
@@ -83,6 +84,7 @@ equiv-fault: $(BUILD)/ifr_a0/5_stitch.odb $(NETLIST)
 
 # FOUR-STATE CHECK
 include tests/xcheck/xcheck.mk
+-include tests/e5/e5.mk
 
 # SIGN-OFF
 # CI judges the constraints on the placed DEF once the flow gives one (flow/stages.mk sets EARLY_A0 and EARLY_B0),
@@ -114,9 +116,14 @@ signoff-early-b0: $(EARLY_B0)
 ECO1_STEPS := eco1-a0 eco1-b0 views-a0-eco1 views-b0-eco1 signoff-a0-eco1 signoff-b0-eco1 fp-check-final-a0-eco1 \
   fp-check-final-b0-eco1 pin-check-a0-eco1 pin-check-b0-eco1 pin-check-eco1 clock-report-a0-eco1 \
   clock-report-b0-eco1 scan-shift-a0-eco1 scan-shift-b0-eco1 net-check-a0-eco1 net-check-b0-eco1
+# release 1.2, the fast grade
+FAST_STEPS := fast-final-a0 fast-final-b0 fast-views-a0 fast-views-b0 signoff-a0-fast signoff-b0-fast fast-vt-mix \
+  fast-fp-check-a0 fast-fp-check-b0 fast-fp-check-final-a0 fast-fp-check-final-b0 pin-check-a0-fast \
+  pin-check-b0-fast pin-check-fast fast-clock-report-a0 fast-clock-report-b0 fast-scan-shift-a0 \
+  fast-scan-shift-b0 fast-grant-report-a0 fast-grant-report-b0 xcheck-fast e5-bench
 SIGNOFF_STEPS := final-a0 final-b0 views-a0 views-b0 signoff-a0 signoff-b0 vt-mix fp-check-a0 fp-check-b0 \
   fp-check-final-a0 fp-check-final-b0 \
-  pin-check clock-report-a0 clock-report-b0 scan-shift-a0 scan-shift-b0 xcheck $(ECO1_STEPS)
+  pin-check clock-report-a0 clock-report-b0 scan-shift-a0 scan-shift-b0 xcheck $(ECO1_STEPS) $(FAST_STEPS)
 
 .PHONY: signoff signoff-a0 signoff-b0
 signoff-a0: $(BUILD)/ifr_a0/final.gds views-a0
@@ -153,11 +160,13 @@ signoff:
 # change that moves them the record is renewed first by make record, in a run of its own.
 DRC_SEEDS := 2 3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-RELEASE_STEPS := $(SIGNOFF_STEPS) drc-draws-a0 drc-draws-b0 drc-draws-a0_eco1 drc-draws-b0_eco1
+DRC_LEVELS := a0 b0 a0_eco1 b0_eco1 a0_fast b0_fast
+RELEASE_STEPS := $(SIGNOFF_STEPS) $(addprefix drc-draws-,$(DRC_LEVELS))
 
-.PHONY: release drc-draws-a0 drc-draws-b0 drc-draws-a0_eco1 drc-draws-b0_eco1
+# level, its GDS
+.PHONY: release $(addprefix drc-draws-,$(DRC_LEVELS))
 define drc_draws
-drc-draws-$(1): $(BUILD)/ifr_$(1)/final.gds
+drc-draws-$(1): $(2)
 	@mkdir -p $(BUILD)/drc; status=0; for seed in $(DRC_SEEDS); do \
 	    signoff run signoff/ifr_$(1).toml -j $(THREADS) --only drc --seed $$$$seed \
 	        --out $(BUILD)/drc/ifr_$(1)_$$$$seed > $(BUILD)/drc/ifr_$(1)_$$$$seed.log 2>&1 || status=1; \
@@ -167,7 +176,8 @@ drc-draws-$(1): $(BUILD)/ifr_$(1)/final.gds
 	    $(foreach seed,$(DRC_SEEDS),$(BUILD)/drc/ifr_$(1)_$(seed)) || status=1; \
 	exit $$$$status
 endef
-$(foreach level,a0 b0 a0_eco1 b0_eco1,$(eval $(call drc_draws,$(level))))
+$(foreach level,a0 b0 a0_eco1 b0_eco1,$(eval $(call drc_draws,$(level),$(BUILD)/ifr_$(level)/final.gds)))
+$(foreach revision,a0 b0,$(eval $(call drc_draws,$(revision)_fast,fast-final-$(revision))))
 
 .PHONY: record
 record:
@@ -175,6 +185,8 @@ record:
 	$(MAKE) --no-print-directory signoff-b0 SIGNOFF_FLAGS=--record
 	$(MAKE) --no-print-directory signoff-a0-eco1 SIGNOFF_FLAGS=--record
 	$(MAKE) --no-print-directory signoff-b0-eco1 SIGNOFF_FLAGS=--record
+	$(MAKE) --no-print-directory signoff-a0-fast SIGNOFF_FLAGS=--record
+	$(MAKE) --no-print-directory signoff-b0-fast SIGNOFF_FLAGS=--record
 
 release:
 	@passed=0; failed=0; \
@@ -191,8 +203,10 @@ release:
 
 # CI
 # Every step runs, also after one has failed, and the last line counts them.
+CI_FAST_CHECKS ?= lock,design,bench,coverage
 CI_STEPS := signoff-ci signoff-ci-eco1 synth vt-mix place-a0 place-b0 equiv equiv-fault signoff-early-a0 signoff-early-b0 \
-  fp-check-a0 fp-check-b0 pin-check
+  fp-check-a0 fp-check-b0 pin-check signoff-ci-fast e5-bench fast-place-a0 fast-place-b0 signoff-early-a0-fast \
+  signoff-early-b0-fast fast-fp-check-a0 fast-fp-check-b0 fast-pin-check
 
 .PHONY: ci
 ci:

@@ -185,7 +185,11 @@ set setup_margin 0
 set hold_margin -0.1
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$grade eq "fast"} {
+  repair_hold_on_branches -hold_margin $hold_margin
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 

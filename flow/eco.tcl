@@ -42,7 +42,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  if {$grade eq "fast"} {
+    repair_hold_on_branches -hold_margin $hold_margin
+  } else {
+    repair_timing -hold -hold_margin $hold_margin
+  }
   detailed_placement
 
   # Nets of new, resized, moved or removed cells lose their wires and are

@@ -30,7 +30,11 @@ set setup_margin 0
 set hold_margin 2
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$grade eq "fast"} {
+  repair_hold_on_branches -hold_margin $hold_margin
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

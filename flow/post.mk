@@ -4,7 +4,7 @@
 # own database, DEF and log into build/ifr_<revision>.
 
 KLAYOUT ?= klayout
-POST_TCL := flow/settings.tcl flow/corners.tcl flow/clocks.tcl scripts/clock_report.tcl
+POST_TCL := $(FLOW_SETTINGS) flow/corners.tcl flow/clocks.tcl scripts/clock_report.tcl
 VIEW_CORNERS := ss tt ff
 
 # revision, stage, database read, script
@@ -35,7 +35,7 @@ $(call flow_dir,$(1))/final.gds: $(call flow_dir,$(1))/gds.inputs
 # HAND-OFF VIEWS
 # One session writes LEF, netlist, SPEF and SDC, and then one for each corner
 # its Liberty on that SPEF.
-$(call flow_dir,$(1))/views/ifr_engine.lef: $(call flow_dir,$(1))/final.odb flow/views.tcl $(POST_TCL) constraints/func.sdc
+$(call flow_dir,$(1))/views/ifr_engine.lef: $(call flow_dir,$(1))/final.odb flow/views.tcl $(POST_TCL) $(FUNC_SDC)
 	$(call flow_env,$(1)) $$(PNR) -exit -no_init -log $(call flow_dir,$(1))/views.log flow/views.tcl
 
 $(foreach corner,$(VIEW_CORNERS),
@@ -46,7 +46,7 @@ $(call flow_dir,$(1))/views/ifr_engine_$(corner).lib: $(call flow_dir,$(1))/view
 # OWN CHECKS
 # Port registers within 30 ps of the mean arrival, on extracted wires at
 # every corner, and a pattern shifted through every chain of the netlist.
-$(call flow_dir,$(1))/clock_report.log: $(call flow_dir,$(1))/views/ifr_engine.lef constraints/func.sdc $(POST_TCL)
+$(call flow_dir,$(1))/clock_report.log: $(call flow_dir,$(1))/views/ifr_engine.lef $(FUNC_SDC) $(POST_TCL)
 	CLOCK_REPORT_DB=$(call flow_dir,$(1))/final.odb CLOCK_REPORT_SPEF=$(call flow_dir,$(1))/views/ifr_engine.spef \
 	  $(call flow_env,$(1)) $$(PNR) -exit -no_init -log $$@.run scripts/clock_report.tcl
 	mv $$@.run $$@
@@ -55,6 +55,14 @@ $(call flow_dir,$(1))/scan_shift/result.log: $(call flow_dir,$(1))/final.odb scr
 	$(PYTHON) scripts/scan_shift.py $(call flow_dir,$(1))/final.v $(call flow_dir,$(1))/scan_shift $(MACRO_MODELS)
 	$$(call simulate,scan_shift_tb,-f $(call flow_dir,$(1))/scan_shift/scan_shift.f) > $$@.run 2>&1 \
 	  || { tail -n 20 $$@.run; exit 1; }
+	mv $$@.run $$@
+
+# The prefetch grants: levels of logic to each register, hold buffers on
+# shared segments, and slack with the grant at its budget and at 650 ps.
+$(call flow_dir,$(1))/grant_report.log: $(call flow_dir,$(1))/views/ifr_engine.lef scripts/grant_report.tcl \
+  $(FUNC_SDC) $(POST_TCL)
+	GRANT_REPORT_DB=$(call flow_dir,$(1))/final.odb GRANT_REPORT_SPEF=$(call flow_dir,$(1))/views/ifr_engine.spef \
+	  $(call flow_env,$(1)) $$(PNR) -exit -no_init -log $$@.run scripts/grant_report.tcl
 	mv $$@.run $$@
 
 # the floorplan targets again on the final layout, where A0 is held to 53.2%
@@ -69,7 +77,9 @@ $(call flow_dir,$(1))/placement.png: $(call flow_dir,$(1))/final.odb scripts/pla
 .PHONY: placement-image-$(1)
 placement-image-$(1): $(call flow_dir,$(1))/placement.png
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1) clock-report-$(1) scan-shift-$(1) fp-check-final-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1) clock-report-$(1) scan-shift-$(1) fp-check-final-$(1) \
+  grant-report-$(1)
+grant-report-$(1): $(call flow_dir,$(1))/grant_report.log
 cts-$(1): $(call flow_dir,$(1))/6_cts.odb
 grt-$(1): $(call flow_dir,$(1))/7_grt.odb
 route-$(1): $(call flow_dir,$(1))/9_eco.odb

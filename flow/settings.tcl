@@ -20,6 +20,12 @@ set revision $::env(REVISION)
 if {$revision ni {A0 B0}} {
   error "REVISION must be A0 or B0, not $revision"
 }
+# The fast grade (release 1.2) keeps each revision's outline and pins, and
+# reads its own settings from flow/fast.tcl after these.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "base"}]
+if {$grade ni {base fast}} {
+  error "GRADE must be base or fast, not $grade"
+}
 
 # OUTLINE
 # The A0 frame is the chip frame. B0 gives up the west strip and takes its
@@ -187,4 +193,9 @@ proc save_stage {name} {
   global results_dir
   write_db $results_dir/$name.odb
   write_def $results_dir/$name.def
+}
+
+# GRADE
+if {$grade ne "base"} {
+  source [file join [file dirname [info script]] $grade.tcl]
 }

@@ -8,6 +8,10 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 
 FLOW_REVISIONS := a0 b0
+# A grade other than the 1.0 GHz one (FLOW_GRADE=fast) adds its settings file, flow/<grade>.tcl, which
+# flow/settings.tcl reads last.
+FLOW_SETTINGS := flow/settings.tcl$(if $(FLOW_GRADE), flow/$(FLOW_GRADE).tcl)
+FUNC_SDC ?= constraints/func.sdc
 flow_script_1_floorplan := flow/floorplan.tcl
 flow_script_2_pdn := flow/pdn.tcl
 flow_script_3_scan_swap := flow/scan_swap.tcl
@@ -17,7 +21,7 @@ flow_script_5_stitch := flow/stitch.tcl
 FLOW_BUILD ?= $(or $(BUILD),build)
 flow_dir = $(FLOW_BUILD)/ifr_$(1)
 flow_env = REVISION=$(call flow_upper,$(1)) RESULTS=$(call flow_dir,$(1)) \
-  NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
+  NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)$(if $(FLOW_GRADE), GRADE=$(FLOW_GRADE) FUNC_SDC=$(FUNC_SDC))
 flow_upper = $(subst a,A,$(subst b,B,$(1)))
 
 # placed DEF of each revision, for the early sign-off run
@@ -30,8 +34,8 @@ EARLY_B0 := $(PLACED_DEF_b0)
 # A stage depends on a stamp of its inputs' contents, which is rewritten only
 # when they change, so that a new checkout with new file dates reruns nothing.
 define flow_stage
-$(call flow_dir,$(1))/$(2).inputs: $(3) $$(flow_script_$(2)) flow/settings.tcl FORCE
-	$$(call stamp,$$@,$(3) $$(flow_script_$(2)) flow/settings.tcl,$(call flow_env,$(1)))
+$(call flow_dir,$(1))/$(2).inputs: $(3) $$(flow_script_$(2)) $(FLOW_SETTINGS) FORCE
+	$$(call stamp,$$@,$(3) $$(flow_script_$(2)) $(FLOW_SETTINGS),$(call flow_env,$(1)))
 
 $(call flow_dir,$(1))/$(2).odb: $(call flow_dir,$(1))/$(2).inputs
 	@mkdir -p $(call flow_dir,$(1))

@@ -7,7 +7,13 @@ set port_register_limit 30.0          ;# ps from the mean arrival
 set clock_report_standalone [info exists ::env(CLOCK_REPORT_DB)]
 if {$clock_report_standalone} {
   source [file join [file dirname [info script]] .. flow corners.tcl]
-  set report_sdc [expr {[info exists ::env(CLOCK_REPORT_SDC)] ? $::env(CLOCK_REPORT_SDC) : "constraints/func.sdc"}]
+  set report_sdc constraints/func.sdc
+  foreach name {CLOCK_REPORT_SDC FUNC_SDC} {
+    if {[info exists ::env($name)]} {
+      set report_sdc $::env($name)
+      break
+    }
+  }
   open_corner_stage $::env(CLOCK_REPORT_DB) 1 {ss tt ff} $report_sdc
   if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
     read_spef $::env(CLOCK_REPORT_SPEF)
