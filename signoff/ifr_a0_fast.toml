@@ -68,3 +68,19 @@ reason = "asynchronous reset pins, each taken into its domain by a two-flop sync
 module = "ifr_ctrl"
 text = ["default: begin"]
 reason = "the state register holds only its nine named codes, so the default arm that returns an unused code to IDLE is never taken"
+
+# EXTRA BENCH
+# An extra and a lost read record on the link, with the outcome that the
+# specification gives (Link response check).
+[[extra_bench]]
+top = "ifr_link_loss_tb"
+files = ["tests/e5/ifr_link_loss_mem.sv", "tests/e5/ifr_link_loss_tb.sv"]
+plusargs = ["+test=extra_record", "+test=lost_record"]
+
+# FAULTS
+# A timing patch keeps the table update's read, compare and write cycles, so
+# a table write one cycle late must fail the bench.
+[[fault]]
+patch = "tests/faults/table_write_late.patch"
+build = "make fast-src"
+fails = "bench"
