@@ -117,7 +117,7 @@ ECO1_STEPS := eco1-a0 eco1-b0 views-a0-eco1 views-b0-eco1 signoff-a0-eco1 signof
   fp-check-final-b0-eco1 pin-check-a0-eco1 pin-check-b0-eco1 pin-check-eco1 clock-report-a0-eco1 \
   clock-report-b0-eco1 scan-shift-a0-eco1 scan-shift-b0-eco1 net-check-a0-eco1 net-check-b0-eco1
 # release 1.2, the fast grade
-FAST_STEPS := fast-final-a0 fast-final-b0 fast-views-a0 fast-views-b0 signoff-a0-fast signoff-b0-fast fast-vt-mix \
+FAST_STEPS := fast-final-a0 fast-final-b0 fast-views-a0 fast-views-b0 signoff-a0-fast signoff-b0-fast fast-vt-mix fast-vt-mix-final \
   fast-fp-check-a0 fast-fp-check-b0 fast-fp-check-final-a0 fast-fp-check-final-b0 pin-check-a0-fast \
   pin-check-b0-fast pin-check-fast fast-clock-report-a0 fast-clock-report-b0 fast-scan-shift-a0 \
   fast-scan-shift-b0 fast-grant-report-a0 fast-grant-report-b0 xcheck-fast e5-bench
@@ -203,7 +203,7 @@ release:
 
 # CI
 # Every step runs, also after one has failed, and the last line counts them.
-CI_FAST_CHECKS ?= lock,design,bench,coverage
+CI_FAST_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := signoff-ci signoff-ci-eco1 synth vt-mix place-a0 place-b0 equiv equiv-fault signoff-early-a0 signoff-early-b0 \
   fp-check-a0 fp-check-b0 pin-check signoff-ci-fast e5-bench fast-place-a0 fast-place-b0 signoff-early-a0-fast \
   signoff-early-b0-fast fast-fp-check-a0 fast-fp-check-b0 fast-pin-check

@@ -43,6 +43,12 @@ fast-synth: $(FAST_NETLIST)
 fast-vt-mix: $(FAST_NETLIST)
 	python3 scripts/vt_mix.py $(FAST_NETLIST)
 
+# The placement repair of the fast grade swaps thresholds, so the final netlists are counted too.
+.PHONY: fast-vt-mix-final
+fast-vt-mix-final: fast-final-a0 fast-final-b0
+	python3 scripts/vt_mix.py $(FAST)/ifr_a0/final.v
+	python3 scripts/vt_mix.py $(FAST)/ifr_b0/final.v
+
 # the locked bench on the fast sources, at the fast clock
 fast-bench: $(FAST)/design.json
 	python3 -c 'import json; print("\n".join(json.load(open("$(FAST)/design.json"))["bench"]["plusargs"]))' | \

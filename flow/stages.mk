@@ -10,7 +10,7 @@ PYTHON ?= python3
 FLOW_REVISIONS := a0 b0
 # A grade other than the 1.0 GHz one (FLOW_GRADE=fast) adds its settings file, flow/<grade>.tcl, which
 # flow/settings.tcl reads last.
-FLOW_SETTINGS := flow/settings.tcl$(if $(FLOW_GRADE), flow/$(FLOW_GRADE).tcl)
+FLOW_SETTINGS := flow/settings.tcl$(if $(FLOW_GRADE), flow/$(FLOW_GRADE).tcl flow/spares.tcl)
 FUNC_SDC ?= constraints/func.sdc
 flow_script_1_floorplan := flow/floorplan.tcl
 flow_script_2_pdn := flow/pdn.tcl

@@ -203,6 +203,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SPARE CELLS
+# The fast grade's spares go in once the chains are stitched, so that no spare
+# flop is on a chain, and before the tree, so that repair and the tree
+# builder work around them.
+if {$grade eq "fast"} {
+  source [file join [file dirname [info script]] spares.tcl]
+  insert_spares
+}
+
 # FLOW CHECKS
 # The flow stops on an unconstrained endpoint, a constraint that matched
 # nothing, an illegal macro or an unconnected supply.
@@ -270,6 +279,19 @@ if {[llength $faults] > 0} {
 
 # TIMING
 estimate_parasitics -placement
+
+# At 909 ps the deep paths of the memory interface, the expander and the
+# configuration counters missed by up to 74 ps on the synthesized sizes, one
+# of them through an AND5x1 at a 265 ps slew. The fast grade repairs them
+# here, so that placed timing is what the tree is built on.
+if {$grade eq "fast"} {
+  report_worst_slack -max -digits 1
+  repair_design
+  repair_timing -setup
+  detailed_placement
+  check_placement
+  estimate_parasitics -placement
+}
 report_worst_slack -max -digits 1
 report_tns -digits 1
 

@@ -319,6 +319,43 @@ if {$revision eq "A0"} {
   judge "pins in the west strip" [llength $strip_pins] 0 [expr {[llength $strip_pins] == 0}] [lrange $strip_pins 0 4]
 }
 
+# SPARE CELLS
+# A spare is a gate or flop of the spare sets with every input still tied. A
+# member that a fix has put to use counts as logic again.
+source [file join [file dirname [info script]] .. flow spares.tcl]
+proc is_tied {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set spare_cells {}
+set spare_ties 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match ${spare_prefix}_* $name]} {
+    continue
+  }
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    incr spare_ties
+    continue
+  }
+  set tied 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![is_tied [$iterm getNet]]} {
+      set tied 0
+    }
+  }
+  if {$tied} {
+    dict set spare_cells $name $inst
+  }
+}
+
 # SCAN CHAINS
 # Every register is a scan flop on scan_en, and each chain runs from its
 # scan_in to its scan_out through flops of one clock domain.
@@ -361,6 +398,11 @@ set scan_faults {}
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # Spare flops stay off the chains, with SE and SI tied low, until a fix
+  # takes one into use.
+  if {[dict exists $spare_cells [$inst getName]]} {
+    continue
+  }
   if {[regexp $scan_flop_pattern [$master getName]]} {
     incr scan_flops
     if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
@@ -371,11 +413,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc scan_successor {net} {
+# The fast grade's placement repair may buffer a chain, so the walk follows
+# buffers and inverters to the next SI pin.
+proc scan_successor {net {depth 0}} {
   set next {}
   foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend next [$iterm getInst]
+      lappend next $inst
+    } elseif {$depth < 3 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next {*}[scan_successor [$output getNet] [expr {$depth + 1}]]
+        }
+      }
     }
   }
   return $next
@@ -451,6 +505,78 @@ if {$final_layout} {
 } else {
   judge "scan chains" "$chain_lengths" "$scan_chains chains, all $scan_flops flops" \
     [expr {[llength $scan_faults] == 0}] [lrange $scan_faults 0 4]
+}
+
+# SPARE SETS
+# Judged on the fast grade alone. A set stands at the mean of its cells. Every
+# square of the set pitch that held logic at placement has a set beside its
+# logic, so the bound is the square's diagonal.
+set logic_cells {}
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  if {[dict exists $spare_cells [$inst getName]]} {
+    dict lappend set_members [join [lrange [split [$inst getName] _] 0 2] _] $centre
+    dict incr spare_kinds [$master getName]
+  } elseif {[$master getType] eq "CORE"} {
+    lappend logic_cells [list [$inst getName] {*}$centre]
+  }
+}
+set spare_count [dict size $spare_cells]
+set logic_count [llength $logic_cells]
+set spare_share [expr {100.0 * $spare_count / max(1, $logic_count)}]
+puts [format "spare cells: %d in %d sets, %d ties, %.2f%% of %d logic cells, %.1f um2 (%.2f%% of the core, within the utilization)" \
+  $spare_count [expr {$spare_count > 0 ? [dict size $set_members] : 0}] $spare_ties $spare_share $logic_count \
+  [expr {$spare_area / $dbu / $dbu}] [expr {100.0 * $spare_area / $core_area}]]
+if {$spare_count > 0} {
+  puts "spare kinds: [join [lmap {kind count} [lsort -stride 2 -index 0 $spare_kinds] {format %s=%d $kind $count}] {, }]"
+  set set_centres {}
+  dict for {set_name centres} $set_members {
+    set x 0.0
+    set y 0.0
+    foreach centre $centres {
+      set x [expr {$x + [lindex $centre 0]}]
+      set y [expr {$y + [lindex $centre 1]}]
+    }
+    lappend set_centres [list [expr {$x / [llength $centres]}] [expr {$y / [llength $centres]}]]
+  }
+  set farthest 0.0
+  set farthest_cell ""
+  foreach cell $logic_cells {
+    lassign $cell name x y
+    set nearest ""
+    foreach centre $set_centres {
+      set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_cell $name
+    }
+  }
+  set farthest [to_um $farthest]
+  puts [format "spare sets: farthest logic cell %s, %.1f um from a set" $farthest_cell $farthest]
+}
+set distance_bound [expr {$spare_pitch * sqrt(2.0)}]
+set share_bound 1.0
+if {$grade eq "fast"} {
+  judge "spare cells" [format "%d, %.2f%%" $spare_count $spare_share] "at least $share_bound% of logic" \
+    [expr {$spare_share >= $share_bound}]
+  if {$spare_count > 0} {
+    judge "spare set distance" [format "%.1f um" $farthest] [format "at most %.1f um" $distance_bound] \
+      [expr {$farthest <= $distance_bound}]
+  } else {
+    judge "spare set distance" "no sets" [format "at most %.1f um" $distance_bound] 0
+  }
+} else {
+  puts "spare sets: not judged on the $grade grade"
 }
 
 # REPORT

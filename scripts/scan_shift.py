@@ -110,7 +110,14 @@ def trace_chains(ports, cells, aliases, chains):
             if net is None:
                 sys.exit(f"chain {chain}: {name} has no QN net")
         traced[chain] = (length, parity)
-    flops = {name for master, name, _ in cells if SCAN_FLOP.match(master)}
+    # Spare flops of the fast grade stand off the chains with CLK and SE tied, until a fix takes one into use.
+    tied = {net for master, _, connections in cells if master.startswith("TIE")
+            for pin, net in connections.items() if pin in ("H", "L")}
+    spares = {name for master, name, connections in cells if SCAN_FLOP.match(master)
+              and connections.get("CLK") in tied and connections.get("SE") in tied}
+    if spares:
+        print(f"{len(spares)} spare flops with CLK and SE tied are left out of the chains")
+    flops = {name for master, name, _ in cells if SCAN_FLOP.match(master)} - spares
     missing = sorted(flops - on_chain)
     if missing:
         sys.exit(f"{len(missing)} scan flops are on no chain: {' '.join(missing[:5])}")
