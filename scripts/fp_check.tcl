@@ -424,7 +424,7 @@ proc scan_successor {net {depth 0}} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend next $inst
-    } elseif {$depth < 3 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    } elseif {$depth < 6 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend next {*}[scan_successor [$output getNet] [expr {$depth + 1}]]
