@@ -4,6 +4,8 @@ SHELL := /bin/bash
 
 NUM_CLASSES ?= 6
 THREADS ?= 8
+# sign-off's own parallel jobs, which change no figure
+SIGNOFF_JOBS ?= $(THREADS)
 BUILD := build
 
 design = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
@@ -95,19 +97,19 @@ EARLY_B0 ?= $(NETLIST)
 
 .PHONY: signoff-ci signoff-early signoff-early-a0 signoff-early-b0
 signoff-ci:
-	signoff run signoff/ifr_a0.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/ci/so_a0
+	signoff run signoff/ifr_a0.toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/ci/so_a0
 
 # the same checks on release 1.1's patched copy of the sources
 signoff-ci-eco1: eco1-bench-ready
-	signoff run signoff/ifr_a0_eco1.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/ci/so_a0_eco1
+	signoff run signoff/ifr_a0_eco1.toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/ci/so_a0_eco1
 
 signoff-early: signoff-early-a0 signoff-early-b0
 
 signoff-early-a0: $(EARLY_A0)
-	signoff run signoff/ifr_a0.toml -j $(THREADS) --early $(EARLY_A0) --out $(BUILD)/ci/early_a0
+	signoff run signoff/ifr_a0.toml -j $(SIGNOFF_JOBS) --early $(EARLY_A0) --out $(BUILD)/ci/early_a0
 
 signoff-early-b0: $(EARLY_B0)
-	signoff run signoff/ifr_b0.toml -j $(THREADS) --early $(EARLY_B0) --out $(BUILD)/ci/early_b0
+	signoff run signoff/ifr_b0.toml -j $(SIGNOFF_JOBS) --early $(EARLY_B0) --out $(BUILD)/ci/early_b0
 
 # WHOLE SIGN-OFF
 # Every level from the netlist to GDS and the hand-off views, then the sign-off command for each revision and the
@@ -127,10 +129,10 @@ SIGNOFF_STEPS := final-a0 final-b0 views-a0 views-b0 signoff-a0 signoff-b0 vt-mi
 
 .PHONY: signoff signoff-a0 signoff-b0
 signoff-a0: $(BUILD)/ifr_a0/final.gds views-a0
-	signoff run signoff/ifr_a0.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifr_a0
+	signoff run signoff/ifr_a0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifr_a0
 
 signoff-b0: $(BUILD)/ifr_b0/final.gds views-b0
-	signoff run signoff/ifr_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifr_b0
+	signoff run signoff/ifr_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifr_b0
 
 # RELEASED VIEWS
 # LEF and Liberty of each revision are committed under views/, and sign-off proves them equal to the built ones.
@@ -168,7 +170,7 @@ RELEASE_STEPS := $(SIGNOFF_STEPS) $(addprefix drc-draws-,$(DRC_LEVELS))
 define drc_draws
 drc-draws-$(1): $(2)
 	@mkdir -p $(BUILD)/drc; status=0; for seed in $(DRC_SEEDS); do \
-	    signoff run signoff/ifr_$(1).toml -j $(THREADS) --only drc --seed $$$$seed \
+	    signoff run signoff/ifr_$(1).toml -j $(SIGNOFF_JOBS) --only drc --seed $$$$seed \
 	        --out $(BUILD)/drc/ifr_$(1)_$$$$seed > $(BUILD)/drc/ifr_$(1)_$$$$seed.log 2>&1 || status=1; \
 	    tail -n 4 $(BUILD)/drc/ifr_$(1)_$$$$seed.log; \
 	done; \

@@ -9,7 +9,9 @@ the plan gave the rows marked R2, and a review of the specification after the
 changes to the resume path and the outline gave the rows marked R3. The
 specification of release 1.1 (Link response check) and its ECO plan were read
 against the requirements before the patch was written, which gave the rows
-marked E.
+marked E. The plan of the fast grade (specification, Fast grade) was read
+against the requirements and the released layouts, which gave the rows marked
+FG.
 
 .. list-table::
    :header-rows: 1
@@ -259,9 +261,13 @@ marked E.
      - moderate
      - The specification states that a surplus is counted only when the
        count runs out and a loss never, so software needs a command time-out.
-     - test=resets +then=link_check covers the surplus acknowledgement; an
-       extra or lost read record is not injected (listed in
-       doc/verification.rst)
+     - test=resets +then=link_check covers the surplus acknowledgement. The
+       bench in tests/e5/ injects an extra read record and a lost one. It
+       runs as an extra bench of ifr_a0_fast and ifr_b0_fast and by make
+       e5-bench. Both runs pass on release 1.1's RTL at 0.909 ns (an extra
+       record is counted once when the count runs out, a lost one is never
+       counted and the resume waits past a 10,000-cycle time-out), and both
+       fail on release 1.0's RTL
    * - E-6
      - The software advice was wrong: detection can come after the damaged
        save has completed, rst_n clears the evidence, and software does not
@@ -353,3 +359,79 @@ marked E.
      - The register rules are in the interface, and the 1.1 views are in
        views/ifr_a0_eco1 and views/ifr_b0_eco1.
      - sign-off rebuilt on the ECO configurations
+   * - FG-1
+     - Released A0's path from pf_l1_grant to u_pf_port's staged request,
+       timed by hand at 0.909 ns with the grant at 591 ps, fails by 21.4 ps:
+       the capture clock costs 47.7 ps against the mean arrival, and the path
+       inside the block takes 231.1 ps. B0's pf_l0_grant path keeps 9.9 ps.
+       The plan's 260 ps for the block had counted neither the clock term nor
+       the hold buffer on the shared segment.
+     - serious
+     - The specification allows about 210 ps from the grant pin to the D
+       input (Fast grade, Port budgets). The select stays in the grant's
+       cycle. The raw grant reaches one select level through a buffer for
+       each lane, the rest of the select comes from flops, and hold repair
+       goes on the branches only (eco/fast1.patch, no function change).
+     - sign-off setup and hold of ifr_a0_fast and ifr_b0_fast, and the grant
+       paths in run r09 (grant report)
+   * - FG-2
+     - The fast port budgets existed only as the plan's scaling of the
+       released ones. With the grant still at 650 ps, released A0's grant path
+       fails by 80 ps at 0.909 ns and B0's by 49 ps.
+     - serious
+     - The budgets are the chip's for the fast grade, with each neighbour
+       keeping its share of the cycle, and the specification states the split
+       as an integration requirement. The run record also gives the grant
+       paths against 650 ps.
+     - the specification's Fast grade section, and run r09 (grant paths at
+       591 and 650 ps)
+   * - FG-3
+     - The bench runs clk at the locked design.json's 1.0 ns, while the power
+       check wants the busiest clock within 1% of the constraints' 0.909 ns,
+       so power fails on both fast levels, and IR drop with it.
+     - serious
+     - The fast levels take a design file of their own, which make writes
+       from the locked design.json and the patches with only the clocks
+       changed (clk 0.909 ns, aclk 1.818 ns).
+     - make fast-src (build/fast/design.json), and sign-off power and ir of
+       ifr_a0_fast and ifr_b0_fast
+   * - FG-4
+     - Holding A0's final layout only to 56% leaves B0 above it: the one
+       netlist in B0's core, 95% of A0's, turns 55% on A0 into about 57.9%.
+     - serious
+     - A0 at most 53.2% and B0 at most 56% on the final layouts, spare cells
+       included.
+     - floorplan check on the final layouts of ifr_a0_fast and ifr_b0_fast
+   * - FG-5
+     - Nothing locked held the 6-cycle walk bound. A register after the macro
+       outputs, the obvious fix of the compare path, writes at a+6 and makes
+       the bound 7 cycles. The bound's assertions are in RTL that a timing
+       patch may change, and the locked bench sees only the ports.
+     - serious
+     - A timing patch keeps the update's read, compare and write cycles and
+       the assertions as released, and a fix that needs another cycle goes
+       back to review. A planted fault that delays the table write by one
+       cycle must fail the bench.
+     - fault tests/faults/table_write_late.patch in ifr_a0_fast and
+       ifr_b0_fast, which must fail the bench
+   * - FG-6
+     - The locked cells setting is the planned size, and the size check
+       passes up to 1.5 times it, so 62,000 admits 93,000 cells. The README
+       and the specification called 62,000 the size limit.
+     - minor
+     - No change to the setting, twice the estimate of 31,000 cells as
+       planned. The fast limits' comment says what the check passes, and the
+       documents call 62,000 a setting.
+     - README (Status) and specification (Sizes, Fast grade)
+   * - FG-7
+     - No locked budget covered scan_in and scan_out in func.
+     - minor
+     - The fast limits give them the command port's 455 ps in func.
+     - the fast limits' scan-port budget, sign-off timing of both fast levels
+   * - FG-8
+     - The plan's 580 ps for macro paths was a figure from macro to macro, a
+       path that the table's schedule does not have.
+     - minor
+     - The plan gives about 610 ps from a macro to the compare registers, for
+       the bypass, the four-way compare and the victim choice.
+     - the plan's figure, and the macro paths in run r09 (grant report)

@@ -56,9 +56,9 @@ Placement and pins
 - Every north, south and east pin of B0 is at A0's chip coordinates. West
   pins keep their y coordinates and order on the new edge.
 - North and south pins are on M5, east and west pins on M4.
-- The walk_, mem_ and pace_ pins are on the north edge, pf_ on the east edge,
-  cmd_, clk, rst_n and test pins on the south edge, s_axi_, aclk and aresetn
-  on the west edge.
+- The walk\_, mem\_ and pace\_ pins are on the north edge, pf\_ on the east
+  edge, cmd\_, clk, rst_n and test pins on the south edge, s_axi\_, aclk and
+  aresetn on the west edge.
 
 Power
 -----
@@ -97,3 +97,29 @@ Test
   the aclk-domain flops, the others the clk-domain flops.
 - In shift mode scan_en and test_mode are 1 and both clocks run at 100 MHz.
   test_mode opens every clock gate. In functional use both are 0.
+
+Fast grade
+----------
+
+The fast grade (levels ifr_a0_fast and ifr_b0_fast) fits the slot of the
+released revision of the same stepping. For the chip, these change:
+
+- clk runs at 1.1 GHz and aclk at 550 MHz, still divided from clk with
+  coinciding rising edges, and the 20 ps limit on port skew stands.
+- The port budgets are the fast grade's, each neighbour keeping its share of
+  the cycle (specification, Fast grade, Port budgets). They are an
+  integration requirement: the fetch arbiter's grant must arrive within
+  591 ps. The run record also gives the grant paths with the grant at 650 ps,
+  for a chip whose arbiter does not speed up.
+- Each fast level has timing views of its own, its Liberty for ss, tt and
+  ff released with its LEF in views/ifr_a0_fast and views/ifr_b0_fast. The
+  views of release 1.0 and 1.1 do not time the fast grade.
+- The SRAMs are counted at 2.75 mW for each 256x64 macro and 4.4 mW for each
+  256x128 or 64x256 macro at full rate, and the block's power rises with the
+  clock. The static drop inside the block is still held to 3% on each rail.
+
+These do not change: the outline and every pin's coordinates, layer, edge and
+order, B0's place in the chip, the function and the registers (the ID register
+included), the resets and their lengths in cycles, the memory link's rules and
+the save area, and what software does, the handling of link errors included.
+Scan keeps its eight chains and runs at 100 MHz.

@@ -36,7 +36,7 @@ Clocks, resets and test
    * - clk
      - in
      - 1
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz (1.1 GHz in the fast grade)
    * - rst_n
      - in
      - 1
@@ -44,7 +44,8 @@ Clocks, resets and test
    * - aclk
      - in
      - 1
-     - AXI4-Lite clock, 500 MHz, rising edges aligned with clk
+     - AXI4-Lite clock, 500 MHz (550 MHz in the fast grade), rising edges
+       aligned with clk
    * - aresetn
      - in
      - 1
@@ -244,7 +245,7 @@ Prefetch port
      - in
      - 1
      - the fetch arbiter takes the lane's prefetch at this edge; arrives up to
-       650 ps into the cycle
+       650 ps into the cycle (591 ps in the fast grade)
    * - pf_l0_addr, pf_l1_addr
      - out
      - 46
@@ -525,3 +526,15 @@ A trim is in force when pace_fq_level is above the fill-queue threshold or
 pace_latency is above the latency threshold (each halves the rate).
 Registers written during a save or resume take effect in the next cycle.
 CLASS_BOUND is read by the unloader when it classifies an entry.
+
+Fast grade
+----------
+
+The fast grade (levels ifr_a0_fast and ifr_b0_fast) has exactly the ports,
+rules and registers above, and its ID register reads as release 1.1's
+(version 1). Only the clock periods and the port budgets change: clk is
+0.909 ns and aclk 1.818 ns, and each port budget is scaled with the period
+(specification, Fast grade). Rules given in cycles keep their counts: the
+reset lengths, the table clear, the 6-cycle walk bound and the 8,400-cycle
+restore. The pacing fields count clk cycles, which are still whole controller
+cycles, so their settings keep their meaning.

@@ -17,7 +17,9 @@ respect: the engine compares every response beat that it takes with its own
 count and reports mismatches in two new registers (Link response check), and
 the ID register gives version 1. Release 1.0 counted the beats in the same way
 and checked the flags by simulation assertions only. Everything else, the
-handling of every beat included, is the same in both releases.
+handling of every beat included, is the same in both releases. Release 1.2
+adds a fast grade at 1.1 GHz with release 1.1's function, registers and pins
+(Fast grade).
 
 Normal operation
 ----------------
@@ -680,7 +682,8 @@ Clocks and test
 
 clk is 1.0 GHz. aclk is 500 MHz, divided from clk in the chip, with rising
 edges that coincide with clk's at the ports, so paths between the two are
-timed as synchronous. The AXI4-Lite request crosses to the clk domain as a
+timed as synchronous. The fast grade runs them at 1.1 GHz and 550 MHz (Fast
+grade). The AXI4-Lite request crosses to the clk domain as a
 request and acknowledge pair held in registers. Full scan replaces every flop
 after synthesis, with eight chains: chains 0 to 6 hold clk-domain flops and
 chain 7 the aclk-domain flops. test_mode opens every clock gate.
@@ -838,14 +841,14 @@ The floorplan follows the data flow from north to south and west to east.
   faces a spine of logic: way 0 (MY), spine A, way 1 (R0), way 2 (MY), spine B,
   way 3 (R0). Each spine holds its two ways' compare and merge logic. Only the
   hit and victim selects and the unloader's selected map cross between spines.
-- The intake band runs above the columns, under the walk_ pins.
-- The write and read buffers sit at the north edge under the mem_ pins, with
+- The intake band runs above the columns, under the walk\_ pins.
+- The write and read buffers sit at the north edge under the mem\_ pins, with
   the unloader and packer below the write buffer, and the expander, pacer and
   prefetch port registers under the buffers toward the east edge, beside the
-  pf_ pins. The mem_req_ pins lie above the link channel west of the write
-  buffer, and the mem_rsp_ and pace_ pins above the channel east of the read
+  pf\_ pins. The mem_req\_ pins lie above the link channel west of the write
+  buffer, and the mem_rsp\_ and pace\_ pins above the channel east of the read
   buffer, on every M5 track there.
-- cmd_, clk, rst_n and the test pins are on the south edge, east of the strip.
+- cmd\_, clk, rst_n and the test pins are on the south edge, east of the strip.
 
 Sizes
 ~~~~~
@@ -867,9 +870,11 @@ most 36,579 um2 (241.92 x 151.2 um) and that of B0 at most 34,750 um2
 (229.824 x 151.2 um), and sign-off judges both as goals on the die area.
 
 The planned size is 31,000 cells at NUM_CLASSES = 6, the value that the
-class-count sweep gives (30,707 logic cells after synthesis), and the size
-limit is twice the plan, 62,000 cells. The first plan, 48,000 cells, came
-before the sweep and is no longer a limit.
+class-count sweep gives (30,707 logic cells after synthesis). The locked
+limits set the size to twice the plan, 62,000 cells, and sign-off's size
+check passes a netlist of up to 1.5 times that setting (93,000 cells), so
+62,000 is the setting and not the largest size that passes. The first plan,
+48,000 cells, came before the sweep and is no longer a target.
 
 The way columns stand flush on the south core edge, with each tag macro
 2.16 um above its map macro, and the buffers flush with the north core edge.
@@ -885,3 +890,222 @@ straps and an M8 and M9 mesh. The block's supply pins are the M9 straps.
 Signals use M1 to M7. A 126 um macro column fed on M5 only at its ends would
 drop about 27%, so the M6 straps over the columns are required. Static drop
 is at most 3% on each rail.
+
+Fast grade
+----------
+
+The fast grade is this block for the CPU's faster bin, which pairs the core
+with DDR5-8800. clk stays a quarter of the I/O clock, now 1.1 GHz, so the
+pacer still counts whole controller cycles. Function, registers and pins are
+release 1.1's, and each revision keeps its outline, so that the chip can place
+either grade in the same slot. Both revisions have it, as the levels
+ifr_a0_fast and ifr_b0_fast, built from one netlist.
+
+The netlist is release 1.1's RTL synthesized again for 0.909 ns, with timing
+patches (eco/fast*.patch) applied after eco/eco1.patch in name order. A timing
+patch changes no function and is made for a path that a report names. It
+keeps the update's read, compare and write cycles (Macros and schedule) and
+the coalescer's bound assertions as released. A fix that needs another cycle
+in the update changes the architecture and is reviewed before it is made.
+make fast-src writes the patched copy of the sources and the fast design
+file, which differs from the released one only in its clock periods, so that
+the testbench and the power check run at the fast periods.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+   * - clk
+     - 0.909 ns (1.1 GHz)
+     - 10 ns (100 MHz)
+   * - aclk
+     - 1.818 ns (550 MHz), clk divided by two in the chip, synchronous
+     - 10 ns (100 MHz)
+
+The uncertainty stays 30 ps for setup and 8 ps for hold, because jitter and
+the tree's allowance do not shrink with the period. Setup is timed at SS
+(0.63 V, 100 C), and hold at FF and SS, with 5% OCV. Paths between clk and
+aclk are timed across the 0.909 ns edge pair with the 20 ps of port skew
+added, as at 1.0 GHz (integration notes, Clocks).
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets below are the fast grade's integration requirement. The front end
+is closed at 1.1 GHz as a whole and each neighbour keeps its share of the
+cycle, so every budget is the 1.0 GHz budget scaled with the period. Budgets
+count from the mean clock arrival at the block's registers, and registers on
+port paths are clocked within 30 ps of that mean, as in release 1.0.
+
+.. list-table:: Port budgets in func, input and output alike
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - fast grade (ps)
+     - 1.0 GHz grade (ps)
+   * - walk\_
+     - north
+     - 364
+     - 400
+   * - mem_req\_, mem_rsp\_, pace\_
+     - north
+     - 409
+     - 450
+   * - pf\_
+     - east
+     - 591
+     - 650
+   * - cmd\_
+     - south
+     - 455
+     - 500
+   * - scan_in, scan_out (chain 7 against aclk)
+     - south
+     - 455
+     - 500
+   * - s_axi\_
+     - west
+     - 818 of aclk's 1,818
+     - 900 of 2,000
+
+In shift every port keeps 3.0 ns in and out of the 10 ns period.
+
+The grant (pf_l0_grant, pf_l1_grant) therefore arrives 591 ps into the cycle,
+and it still selects the next request in the same cycle, because a registered
+grant would halve the issue rate and double the restore time. That leaves
+about 210 ps from the grant pin to the register's D input: 909 ps less the
+591 ps outside, 30 ps of uncertainty, about 30 ps of setup and about 48 ps for
+the capture clock against the mean arrival. The raw grant reaches a single
+select level, through a buffer of its own on each lane, and the rest of the
+select is prepared from flops. Hold is repaired on the branches that miss it,
+not on the segment that all loads share. The run record also gives the grant
+paths with the grant at the released 650 ps, which tells the chip how far the
+block is from a fetch arbiter that does not speed up.
+
+Footprint and pins
+~~~~~~~~~~~~~~~~~~
+
+Each fast level keeps the outline and die-area goal of its released revision
+(A0 241.92 x 151.2 um, B0 229.824 x 151.2 um), and every pin keeps its
+released coordinates, layer, edge and order. The pin check compares each
+fast level with its release 1.0 level, and fast A0 with fast B0 as for
+release 1.0. Macro places and the floorplan may differ from release 1.0 where
+a path or congestion report gives the reason.
+
+Floorplan
+~~~~~~~~~
+
+The fast grade keeps release 1.0's floorplan: macro places, pins, grid,
+halos and the bands at the spines' feet. The paths of the fast grade gave no
+reason to move a macro. After placement-stage repair the placed slack at SS
+was +28.9 ps on A0 and +34.9 ps on B0, with no global-route overflow, and
+the congestion estimate at placement peaked at 56% of the tracks (run r09).
+The units sit where their macros and pins pull them:
+
+- AXI4-Lite, the configuration registers and the counters sit at the west
+  edge and north of way 0's tag macro, beside the s_axi\_ pins. The write
+  strobes cross from aclk to the counters, and that path missed by 71 ps at
+  placement in the first fast layout, before repair.
+- The intake and the coalescer sit in the band north of the columns, under
+  the walk\_ pins, and the table slices and the unloader in spine B between
+  ways 2 and 3. The macro to compare-register paths end there, with 47 to
+  80 ps of slack on A0.
+- The packing buffers fill the area below the write buffer, and the memory
+  interface sits along the north edge around both buffer macros, under the
+  mem\_ pins.
+- The read buffer's logic, the expander and the prefetch port sit in the
+  east channel that the read buffer's pins face, with the port registers at
+  the pf\_ pins on the east edge. The grant paths end there.
+- The south-east quarter holds almost no logic, because no unit has pins or
+  macros there. Only cmd\_ and test pins lie on that part of the south edge,
+  and the controller that takes the commands sits in the middle of the core,
+  between the table and the buffers, where most of its signals go. The spare
+  sets cover that quarter only where it holds logic.
+
+Throughput
+~~~~~~~~~~
+
+Throughput is counted in cycles and does not change. A 16,384-line footprint
+restores in at most 8,400 cycles from the resume command, 7.64 us at 1.1 GHz,
+with the pacer disabled and a memory latency of 100 cycles. A walk line is
+written into the table within 6 cycles of being taken (Walk-to-table bound
+and intake ready). A planted fault that delays the table write by one cycle
+(tests/faults/table_write_late.patch) must fail the locked testbench in both
+fast configurations.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers of the fast grade carry spare cells for metal-only fixes.
+They make up about 1% of the logic cells: gates of the kinds that the release
+1.1 patch used, and scan flops. They are spread over the whole core, so that
+no logic cell is far from a set, and are placed after global placement. Every
+input is tied, so a fix connects them by metal and vias alone. The floorplan
+check counts them and measures their spread.
+
+A set holds 13 RVT cells (two INVx1, NAND2x1, NOR2x1, NOR3x1, AND2x2, OR2x2,
+AO21x1, OA21x2, AO22x1, AO32x1, BUFx2 and one SDFHx1) and its tie cells. The
+core is divided into squares of 30.24 um, and every square that holds logic at
+placement gets a set beside that logic, so no logic cell should lie further
+than the square's diagonal, 42.8 um, from a set. The spare gates are
+dont_touch, so that repair neither sizes nor removes them. The spare flops are
+not, because the clock tree builder stops on a dont_touch flop, and they stay
+off the scan chains and the clock tree with CLK, SE, SI and D tied.
+
+.. list-table:: Spare cells (run r09, final layouts)
+   :header-rows: 1
+
+   * - revision
+     - sets
+     - cells
+     - share of logic cells
+     - farthest logic cell from a set
+   * - A0
+     - 34
+     - 442
+     - 1.15% (1.29% when placed)
+     - 28.1 um
+   * - B0
+     - 38
+     - 494
+     - 1.28% (1.45% when placed)
+     - 23.9 um
+
+Sizes and power
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - fast grade
+     - 1.0 GHz grade
+   * - size setting of the locked limits
+     - 62,000 cells, passed by the size check up to 93,000
+     - the same
+   * - final utilization
+     - A0 at most 53.2%, B0 at most 56%, spare cells included
+     - the same, without spare cells
+   * - SLVT
+     - at most 35% of cells
+     - the same
+   * - macro power at full rate
+     - 2.75 mW per 256x64 macro, 4.4 mW per 256x128 or 64x256 macro
+     - 2.5 and 4 mW
+   * - static IR drop
+     - at most 3% per rail
+     - the same
+
+A0 is held to 0.95 x 56%, as in release 1.0, because the one netlist goes
+into B0's core, which is 95% of A0's. The floorplan check measures both on
+the final layouts. The first synthesis for 0.909 ns gave 31,996 cells (8,657
+registers), against 30,707 cells for release 1.0's first synthesis. The macro
+powers are the requirement's, scaled with the clock. The fast grade is
+expected to use more SLVT than release 1.0, and the Vt mix and the power at
+SS are reported for each level.

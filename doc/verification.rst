@@ -575,7 +575,63 @@ workload gives 8,304 restore cycles, lines and branches are covered 100%,
 and the mutants are 28 of 30 (all) and 19 of 20 (control) caught, the
 survivors being the three of release 1.0 listed above (write_turn, the
 pacer's allowance, clear_set). The bench injects no extra or lost read
-record (review row E-5).
+record (review row E-5); release 1.2 adds an extra bench for it (below).
+
+Release 1.2
+-----------
+
+The fast grade runs the locked bench of release 1.1 unchanged, on the fast
+sources (eco/eco1.patch, then eco/fast1.patch) at clk 0.909 ns and aclk
+1.818 ns, from the fast design file that make writes. All twelve runs pass
+and the workload restores in 8,304 cycles (sign-off bench check of both fast
+levels, run r09). The fast grade adds three checks of its own.
+
+- The extra bench tests/e5 (ifr_link_loss_tb, with a memory side of its own)
+  answers review row E-5. In test=extra_record the memory sends one whole
+  extra read record in the middle of class 0. The resume completes with every
+  later record shifted by one, and the mismatch is counted once, only when
+  the count runs out, after the resume has completed. A poller over AXI4-Lite
+  sees LINK_ERROR and LINK_ERROR_COUNT at 0 up to the edge that takes the
+  last response and at 1 from two edges later. After it a resume issues no
+  request and a save writes nothing, an abort ends them, and rst_n recovers
+  the engine. In test=lost_record one read record is never sent. Nothing is
+  counted, the resume has not completed after a time-out of 10,000 cycles
+  (above the 8,400-cycle bound), an abort ends it and rst_n recovers the
+  engine. Both runs pass on release 1.1's RTL at 0.909 and 1.0 ns and fail
+  on release 1.0's, which has no link check. The spec does not state the
+  count for a whole surplus record, and the bench expects one, since only the
+  first surplus beat finds no read outstanding. It runs as an extra bench of
+  both fast configurations, where sign-off runs it under coverage, and as
+  ``make e5-bench``, a step of the release. An extra bench does not count
+  under the release bars, so there only the make step covers it.
+- The planted fault tests/faults/table_write_late.patch registers every
+  update write of the table once more, so that enable, set and data reach
+  the macros one cycle late. The locked bench fails on it at the first run,
+  on the table's own assertions (a_compare_read, a_one_way, a_one_hit) and
+  on its data checks, and sign-off's faults check of both fast levels plants
+  it and sees the bench fail (review row FG-5). The coalescer's bound
+  assertion does not fire on it, because the coalescer is untouched.
+- The grant report (scripts/grant_report.tcl, ``make
+  fast-grant-report-a0``) walks the fan-out of each grant on the final
+  layout and fails when a register input is more than one level of logic
+  from the port, or when a hold buffer feeds more than one register. It
+  failed on the first fast layout, built without the patch (two to five
+  levels, and a hold buffer on a segment shared by 47 registers), and passes
+  on both fast layouts of r09.
+
+The grant patch changes only ifr_pf_port. Its module was proved equal to
+release 1.1's at every output in every cycle from reset, by a model check
+(property-directed reachability on a miter of the two modules) and by the
+equivalence tool with the registers free. Plain induction does not close
+on it, because unreachable states differ for ever behind a held grant. Both
+methods failed on copies with the wrong lane's take, an inverted select or a
+broken cancel. The whole fast netlist is proved equal to the fast RTL by the
+equivalence tool. A run of the fast netlist straight against release 1.1's
+RTL ended with no answer, since the count pulse is now formed after the
+flops and no register pairs with it, so the claim that the fast netlist
+does release 1.1's function rests on the two proofs together. Sign-off's
+equiv and rtl checks of the fast levels compare the final netlists with the
+fast netlist and the fast RTL.
 
 Equivalence
 -----------

@@ -114,7 +114,7 @@ pin-check-$(1)-eco1: $(call flow_dir,$(1)_eco1)/final.odb $(call flow_dir,$(1))/
 	$(PYTHON) scripts/pin_check.py --same $(call flow_dir,$(1))/final.def $(call flow_dir,$(1)_eco1)/final.def
 
 signoff-$(1)-eco1: $(call flow_dir,$(1)_eco1)/final.gds views-$(1)-eco1 eco1-bench-ready
-	signoff run signoff/ifr_$(1)_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifr_$(1)_eco1
+	signoff run signoff/ifr_$(1)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifr_$(1)_eco1
 endef
 
 $(foreach revision,$(FLOW_REVISIONS),$(eval $(call eco1_revision,$(revision))))

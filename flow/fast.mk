@@ -74,7 +74,7 @@ fast-%: $(FAST_NETLIST) FORCE
 define fast_level
 .PHONY: signoff-$(1)-fast pin-check-$(1)-fast
 signoff-$(1)-fast: fast-final-$(1) fast-views-$(1) fast-src
-	signoff run signoff/ifr_$(1)_fast.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifr_$(1)_fast
+	signoff run signoff/ifr_$(1)_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifr_$(1)_fast
 
 # every pin of the fast level where release 1.0 has it
 pin-check-$(1)-fast: fast-final-$(1) final-$(1)
@@ -104,10 +104,10 @@ released-views-fast: fast-views-a0 fast-views-b0
 # The source checks on the fast design file, and the early sign-off of each placed fast layout.
 .PHONY: signoff-ci-fast signoff-early-a0-fast signoff-early-b0-fast
 signoff-ci-fast: $(FAST)/design.json
-	signoff run signoff/ifr_a0_fast.toml -j $(THREADS) --only $(CI_FAST_CHECKS) --out $(BUILD)/ci/so_a0_fast
+	signoff run signoff/ifr_a0_fast.toml -j $(SIGNOFF_JOBS) --only $(CI_FAST_CHECKS) --out $(BUILD)/ci/so_a0_fast
 
 signoff-early-a0-fast: fast-place-a0
-	signoff run signoff/ifr_a0_fast.toml -j $(THREADS) --early $(FAST)/ifr_a0/5_stitch.def --out $(BUILD)/ci/early_a0_fast
+	signoff run signoff/ifr_a0_fast.toml -j $(SIGNOFF_JOBS) --early $(FAST)/ifr_a0/5_stitch.def --out $(BUILD)/ci/early_a0_fast
 
 signoff-early-b0-fast: fast-place-b0
-	signoff run signoff/ifr_b0_fast.toml -j $(THREADS) --early $(FAST)/ifr_b0/5_stitch.def --out $(BUILD)/ci/early_b0_fast
+	signoff run signoff/ifr_b0_fast.toml -j $(SIGNOFF_JOBS) --early $(FAST)/ifr_b0/5_stitch.def --out $(BUILD)/ci/early_b0_fast
