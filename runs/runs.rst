@@ -190,6 +190,36 @@ violations where no deck ran. Area is the standard cells' area without fill.
      - not reported (incremental)
      - 0 (137 of 368 windows over three draws)
      - 5,904
+   * - r09
+     - a152bae
+     - A0, fast grade (0.909 ns), attempt 0 without patch
+     - routed (flow estimate)
+     - +10.8
+     - 0
+     - +3.9
+     - 0
+     - 0 (router)
+     - not taken
+   * - r09
+     - a152bae
+     - A0, fast grade, attempt 2
+     - sign-off --record, PASS
+     - +22.3
+     - 0
+     - +1.5
+     - 0
+     - 0 (80 of 400 windows)
+     - 6,081
+   * - r09
+     - a152bae
+     - B0, fast grade, attempt 2
+     - sign-off --record, PASS
+     - +11.6
+     - 0
+     - +2.1
+     - 0
+     - 0 (74 of 368 windows)
+     - 6,074
 
 Records:
 
@@ -207,3 +237,6 @@ Records:
 - r08_release_1_1.rst: the clock leaf of the new registers, the net
   comparison, and release 1.1, make release of all four levels in a fresh
   clone.
+- r09_fast_grade.rst: release 1.2, the fast grade: first synthesis, the
+  layout attempts, grant paths, spare cells, and one sign-off of each fast
+  level with --record.

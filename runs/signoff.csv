@@ -27,6 +27,20 @@ ifr_a0_eco1,setup_slack_ns,0.010204
 ifr_a0_eco1,synth_cells,31429
 ifr_a0_eco1,timed_endpoints,38110
 ifr_a0_eco1,wire_length_um,340531
+ifr_a0_fast,bench_restore_cycles,8304
+ifr_a0_fast,cell_area_um2,6081.41
+ifr_a0_fast,core_area_um2,35958.3
+ifr_a0_fast,die_area_um2,36578.3
+ifr_a0_fast,excepted_endpoints,8
+ifr_a0_fast,exceptions,8
+ifr_a0_fast,hold_slack_ns,0.00152
+ifr_a0_fast,max_delays_ns,1.909
+ifr_a0_fast,period_ns,0.909
+ifr_a0_fast,power_mw,76.4627
+ifr_a0_fast,setup_slack_ns,0.022336
+ifr_a0_fast,synth_cells,31548
+ifr_a0_fast,timed_endpoints,38110
+ifr_a0_fast,wire_length_um,337603
 ifr_b0,bench_restore_cycles,8304
 ifr_b0,cell_area_um2,5857.88
 ifr_b0,core_area_um2,34158.8
@@ -55,3 +69,17 @@ ifr_b0_eco1,setup_slack_ns,0.028961
 ifr_b0_eco1,synth_cells,31429
 ifr_b0_eco1,timed_endpoints,38110
 ifr_b0_eco1,wire_length_um,331260
+ifr_b0_fast,bench_restore_cycles,8304
+ifr_b0_fast,cell_area_um2,6073.91
+ifr_b0_fast,core_area_um2,34158.8
+ifr_b0_fast,die_area_um2,34749.4
+ifr_b0_fast,excepted_endpoints,8
+ifr_b0_fast,exceptions,8
+ifr_b0_fast,hold_slack_ns,0.002135
+ifr_b0_fast,max_delays_ns,1.909
+ifr_b0_fast,period_ns,0.909
+ifr_b0_fast,power_mw,76.2445
+ifr_b0_fast,setup_slack_ns,0.011621
+ifr_b0_fast,synth_cells,31548
+ifr_b0_fast,timed_endpoints,38110
+ifr_b0_fast,wire_length_um,335596
