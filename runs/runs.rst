@@ -220,6 +220,66 @@ violations where no deck ran. Area is the standard cells' area without fill.
      - 0
      - 0 (74 of 368 windows)
      - 6,074
+   * - r10
+     - a8aaa42
+     - A0
+     - sign-off --release, PASS
+     - +10.6
+     - 0
+     - +3.8
+     - 0
+     - 0 (the run's own draw)
+     - 5,852
+   * - r10
+     - a8aaa42
+     - B0
+     - sign-off --release, PASS
+     - +41.8
+     - 0
+     - +1.9
+     - 0
+     - 0 (the run's own draw)
+     - 5,858
+   * - r10
+     - a8aaa42
+     - A0, release 1.1 ECO
+     - sign-off --release, PASS
+     - +10.2
+     - 0
+     - +3.8
+     - not reported (incremental)
+     - 0 (the run's own draw)
+     - 5,895
+   * - r10
+     - a8aaa42
+     - B0, release 1.1 ECO
+     - sign-off --release, PASS
+     - +29.0
+     - 0
+     - +1.9
+     - not reported (incremental)
+     - 0 (the run's own draw)
+     - 5,904
+   * - r10
+     - a8aaa42
+     - A0, fast grade
+     - sign-off --release, PASS
+     - +22.3
+     - 0
+     - +1.5
+     - 0
+     - 0 (the run's own draw)
+     - 6,081
+   * - r10
+     - a8aaa42
+     - B0, fast grade
+     - sign-off --release, PASS
+     - +11.6
+     - 0
+     - +2.1
+     - 0
+     - 0 (the run's own draw)
+     - 6,074
 
 Records:
 
@@ -240,3 +300,6 @@ Records:
 - r09_fast_grade.rst: release 1.2, the fast grade: first synthesis, the
   layout attempts, grant paths, spare cells, and one sign-off of each fast
   level with --record.
+- r10_release_1_2.rst: release 1.2, make release of all six levels in a
+  fresh clone of a8aaa42, stopped by hand in its DRC draws, and the fast
+  levels' draws after it.
