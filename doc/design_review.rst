@@ -267,7 +267,9 @@ FG.
        e5-bench. Both runs pass on release 1.1's RTL at 0.909 ns (an extra
        record is counted once when the count runs out, a lost one is never
        counted and the resume waits past a 10,000-cycle time-out), and both
-       fail on release 1.0's RTL
+       fail on release 1.0's RTL. In release 1.3 the count is per beat, so the
+       extra record's surplus counts two (row ME-2), and the release 1.3
+       variant of the bench expects that
    * - E-6
      - The software advice was wrong: detection can come after the damaged
        save has completed, rst_n clears the evidence, and software does not
@@ -435,3 +437,59 @@ FG.
      - The plan gives about 610 ps from a macro to the compare registers, for
        the bypass, the four-way compare and the victim choice.
      - the plan's figure, and the macro paths in run r09 (grant report)
+   * - ME-1
+     - Release 1.1's bench checks ID version 1 in every run and expects a
+       save to stall after a wrapped count, and the fast grade's extra bench
+       expects a later resume and save to stall, so bench, gate simulation,
+       mutants and faults could not pass on release 1.3.
+     - serious
+     - eco/eco2.patch changes these expectations in the build copy (version
+       2, saves and resumes complete without rst_n), and a variant of the
+       extra bench gives the new outcome. The variant is seen failing on
+       release 1.2's RTL at the surplus-beat checks, with its ID check set to
+       version 1 for that run.
+     - make eco2-bench and make e5-bench-eco2, sign-off bench of
+       ifr_a0_fast_eco2 and ifr_b0_fast_eco2, and the failing run in run r11
+   * - ME-2
+     - With both beats discarded, a surplus record after a finished resume
+       counts two, where release 1.1 counted one.
+     - serious
+     - The count is per beat. The specification (Surplus beats in release
+       1.3), the integration notes, row E-5 and the extra bench say so.
+     - the surplus-record runs of the release 1.3 extra bench
+   * - ME-3
+     - A discard gate after mem_rsp_valid (409 ps budget) would be a spare
+       RVT gate up to 28 um away, roughly 60 to 100 ps, against +22.3 and
+       +11.6 ps of setup on the fast layouts.
+     - serious
+     - New gates sit on register-side terms only: the read count's zero
+       test enters the cursor's read term and the acknowledgement term, and
+       the write count's zero test enters the reset term of the registered
+       acknowledgement. No new gate is on a net that carries mem_rsp_valid or
+       the accept, and each candidate net's slack at SS was read first.
+     - doc/eco2.rst (slack of each changed path before and after) and
+       sign-off setup of both new levels
+   * - ME-4
+     - The recovery rule was stated by grade, but release 1.2 parts of the
+       fast grade read version 1 and still need rst_n.
+     - minor
+     - The integration notes base the rule on ID.version.
+     - integration notes, Link errors
+   * - ME-5
+     - Clamping the write count at zero lets a surplus acknowledgement at the
+       edge of a write's last beat cancel that write.
+     - minor
+     - The surplus acknowledgement is not registered at all, so the count
+       never sees it.
+     - the surplus-acknowledgement runs of the release 1.3 extra bench, and
+       the fault tests/faults/eco2_write_wrap.patch
+   * - ME-6
+     - The fast grade's build applies every eco/fast*.patch, so a patch named
+       so would change release 1.2's layouts and the frozen check's start.
+     - minor
+     - The patch is eco/eco2.patch. The change uses 5 spare gates on each
+       revision, against about 56 that A0 may use before the floorplan
+       check's 1% share fails.
+     - release 1.2's layouts rebuilt unchanged (record check of
+       ifr_a0_fast and ifr_b0_fast), and the floorplan check of both new
+       levels

@@ -83,10 +83,19 @@ all, so the chip handles a link error as follows:
   rst_n clears both.
 - Every save that completed since the flag was last read as clear is treated
   as unreliable, and its thread is not resumed from that save area.
-- After a mismatch the engine's counts can be wrong, so the chip's reset
-  controller, which drives rst_n, resets the engine and the memory side of
-  its link before the next command. Software requests that reset from the
-  chip, as it does for any other block.
+- The recovery after a mismatch follows ID.version. With version 0 or 1
+  (releases 1.0 to 1.2) the engine's counts can be wrong after a mismatch,
+  so the chip's reset controller, which drives rst_n, resets the engine and
+  the memory side of its link before the next command. Software requests
+  that reset from the chip, as it does for any other block.
+- With version 2 (release 1.3) a surplus beat, which no count expects, is
+  discarded after it is counted, and the next command goes ahead without
+  rst_n. Each beat counts once, so a whole surplus record counts two. A
+  mismatch within a command (an extra or lost beat while reads or writes are
+  outstanding) still damages that command, and the save or resume it hit is
+  treated as unreliable as above. The command time-out stays the only way to
+  find a lost response, and an engine that has timed out is reset as for
+  version 1.
 - Commands are given a time-out in software, which is the only way that a
   lost response is found.
 

@@ -403,9 +403,9 @@ Registers
    * - 0x00
      - ID
      - RO
-     - 0x0001_0N01
-     - [7:0] version (1 in release 1.1, 0 in release 1.0), [11:8]
-       NUM_CLASSES (N), [23:16] 1
+     - 0x0001_0N01 (0x0001_0N02 in release 1.3)
+     - [7:0] version (2 in release 1.3, 1 in releases 1.1 and 1.2, 0 in
+       release 1.0), [11:8] NUM_CLASSES (N), [23:16] 1
    * - 0x04
      - CTRL
      - RW
@@ -538,3 +538,9 @@ rules and registers above, and its ID register reads as release 1.1's
 reset lengths, the table clear, the 6-cycle walk bound and the 8,400-cycle
 restore. The pacing fields count clk cycles, which are still whole controller
 cycles, so their settings keep their meaning.
+
+Release 1.3 (levels ifr_a0_fast_eco2 and ifr_b0_fast_eco2) is the fast grade
+with one change of function: a response beat that no count expects is counted
+in LINK_ERROR and LINK_ERROR_COUNT and then discarded (specification, Surplus
+beats in release 1.3). Its ID register gives version 2 (0x0001_0N02). Ports,
+pins, timing and the other registers are those of release 1.2.

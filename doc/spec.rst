@@ -19,7 +19,11 @@ the ID register gives version 1. Release 1.0 counted the beats in the same way
 and checked the flags by simulation assertions only. Everything else, the
 handling of every beat included, is the same in both releases. Release 1.2
 adds a fast grade at 1.1 GHz with release 1.1's function, registers and pins
-(Fast grade).
+(Fast grade). Release 1.3 changes the fast grade only: a response beat that no
+count expects is counted as before and then discarded, so that the engine
+needs no rst_n after it, and the ID register gives version 2 (Link response
+check, Surplus beats in release 1.3). The standard grade keeps release 1.1's
+function.
 
 Normal operation
 ----------------
@@ -478,6 +482,61 @@ mismatch wins.
 This part of the resets was the same in release 1.0, whose specification said
 that the link took nothing during the table clear. The response port took
 beats then as it does now.
+
+Surplus beats in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 (ID version 2, fast grade) discards a surplus beat, which is a
+beat that no count expects. Two changes to the table above make this so:
+
+- A beat is taken as a read beat only while a read beat is outstanding. A
+  beat taken with no beat to drop and no read beat outstanding is taken as an
+  acknowledgement, whatever the cursor's state.
+- An acknowledgement taken with no write outstanding (writes_out + rec_out_q
+  - ack_seen is zero) is not registered, so it never reaches the write count.
+
+A surplus beat is still a mismatch. It sets LINK_ERROR.error and adds one to
+LINK_ERROR_COUNT at the next edge, as every mismatch does. It then changes no
+count and no record state, is not queued or expanded, and gives no prefetch
+and no counter pulse. The count is per beat, so a whole surplus record after
+a finished resume counts two, where release 1.1 counted one. Later saves and
+resumes work without rst_n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - a surplus beat taken
+     - outcome in release 1.3
+   * - after the last record of a resume (read beat or a whole record)
+     - discarded, one mismatch a beat
+   * - after a resume command and before the descriptor's request has been
+       loaded into the request register
+     - discarded, one mismatch, and the descriptor's first beat is still the
+       first read beat
+   * - with no write outstanding, outside a save or after its last
+       acknowledgement
+     - discarded, one mismatch, and the write count keeps its value
+   * - in the cycle of a save, resume or abort
+     - judged by the counts before the command and discarded. The command
+       takes effect as if no beat had come
+   * - during the internal reset, or after it with nothing outstanding
+     - not taken during the reset (mem_rsp_ready is low). Afterwards it is
+       an acknowledgement with no write outstanding: discarded, one mismatch
+   * - while dropped beats of a cancelled resume are still counted
+     - taken as a dropped beat, as in release 1.1, because the drop count
+       expects it
+   * - at the edge after the one at which a count reached zero
+     - discarded, one mismatch. The beat that brought the count to zero was
+       the last one expected
+
+Damage within a command is not repaired, and is the same as in release 1.1.
+An extra beat while reads are outstanding shifts every later record by one,
+and the resume's last real record then arrives as surplus (two mismatches). An
+extra acknowledgement while writes are outstanding acknowledges the oldest
+write, so the save can complete early, and the last real acknowledgement is
+then surplus. A read beat taken during a save while writes are outstanding is
+still counted as an acknowledgement. A lost beat is never counted, and the
+command waits until software times it out.
 
 Read buffer
 ~~~~~~~~~~~

@@ -320,8 +320,9 @@ if {$revision eq "A0"} {
 }
 
 # SPARE CELLS
-# A spare is a gate or flop of the spare sets with every input still tied. A
-# member that a fix has put to use counts as logic again.
+# A spare is a gate or flop of the spare sets with every input still tied and
+# no output in use. A member that a fix has put to use counts as logic again,
+# an inverter that gives a constant included.
 source [file join [file dirname [info script]] .. flow spares.tcl]
 proc is_tied {net} {
   if {$net eq "NULL"} {
@@ -348,6 +349,9 @@ foreach inst [$block getInsts] {
   set tied 1
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && ![is_tied [$iterm getNet]]} {
+      set tied 0
+    }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
       set tied 0
     }
   }
