@@ -665,3 +665,148 @@ stitched netlist that the project's check proves has the same counting logic
 as the synthesized netlist, since scan insertion and placement touch no
 register's next-state logic there, but that is an argument and not a proof:
 on the routed netlist the 30 points are only sampled.
+
+Release 1.3
+-----------
+
+Release 1.3 discards a response beat that no count expects, after it has been
+judged and counted (specification, Link response check), and its ID register
+reads version 2. The bench of the build copy and a second extra bench check
+the new outcome (review rows ME-1 and ME-2). The locked bench and the
+link-loss bench of release 1.2 are unchanged.
+
+Bench of the build copy
+~~~~~~~~~~~~~~~~~~~~~~~
+
+eco/eco2.patch changes tb/ifr_tb.sv in the copy in four places, and every
+other check of the twelve runs is kept as in release 1.1.
+
+- The reset check and every read of the ID register expect version 2.
+- In link_check, the acknowledgement taken while idle, the stray beats of the
+  clear and counter sweeps and the saturation steps are all discarded. Where
+  the 1.1 bench then expected a save to stall, the copy saves and resumes
+  case classes_a and checks every counter and both link registers.
+- After the read beat with no read outstanding, the copy sends a whole stray
+  record, which counts two mismatches, and then saves and resumes case
+  l2_only. The 1.1 bench expected that save to write nothing and reset the
+  engine at this point. The copy gives no rst_n here.
+- After the beat taken during the table clear, a save of l2_only must
+  complete.
+
+All twelve runs pass on the release 1.3 sources at 0.909 ns, with ``make
+eco2-bench`` and in sign-off's bench check.
+
+Surplus beat bench
+~~~~~~~~~~~~~~~~~~
+
+tests/e5/ifr_link_surplus_tb.sv reuses the memory side, the footprint and the
+AXI4-Lite reads of the link-loss bench. A test can put a stray beat on the
+response port for one cycle, and the memory side then sees mem_rsp_ready low
+and offers its own beat again in the next cycle. Each stray beat must be taken
+at the edge for which it was offered, so its place is checked as well. Stray
+beats carry the two halves of the extra record, because a stray beat that
+were expanded would then show up as prefetches that no resume expects.
+
+After every case a save and a resume run without rst_n, and we check:
+
+- the descriptor and every record of the save, and every prefetch of the
+  resume, granted once toward the right cache;
+- that a save completes only after the memory side has acknowledged every
+  write;
+- CNT_SAVES, CNT_RESUMES, CNT_LINES, CNT_RECORDS_OUT, CNT_RECORDS_IN and
+  CNT_PREFETCHES, as their change since a snapshot taken before the stray
+  beat;
+- LINK_ERROR and LINK_ERROR_COUNT, which rise by one for each surplus beat.
+
+.. list-table:: Runs of the surplus beat bench
+   :header-rows: 1
+
+   * - run
+     - cases
+   * - test=extra_record
+     - Review row E-5's extra record. The resume completes, and the last
+       record's response arrives after it. Both of its beats are surplus, so
+       LINK_ERROR_COUNT reads 2. The poller sees 0 up to the edge of the first
+       beat and 2 from two edges after the second. A resume of the same save
+       and then a save and a resume complete.
+   * - test=lost_record
+     - Review row E-5's lost record, whose outcome is that of release 1.1.
+       The resume does not complete within the 10,000-cycle time-out, nothing
+       is counted, the save after the abort issues no request, and rst_n
+       recovers the engine.
+   * - test=idle
+     - A read beat, a record and an acknowledgement after a finished resume,
+       the same three after a save, and a read beat and an acknowledgement at
+       the edge after a resume command, before the descriptor's request.
+   * - test=command_cycle
+     - A read beat, a record and an acknowledgement whose first beat is taken
+       at the edge of a save (after a finished resume), of a resume (after a
+       save) and of an abort. The abort cancels a resume that has taken all
+       its records but whose prefetches wait for grants.
+   * - test=count_edges
+     - A read beat at the edge after a resume's last read beat, and an
+       acknowledgement at the edge after a save's last one. A read beat after
+       an abort while the held last record is still to be dropped, which is
+       dropped as in release 1.1, so the record's second beat becomes the
+       surplus one (two mismatches). A lost last record whose two beats to
+       drop are taken by two stray beats, with an acknowledgement at the next
+       edge as the surplus beat.
+
+Only one beat can be taken at an edge, so a surplus beat can follow a count
+that runs out at the next edge at the earliest. A beat taken while reads or
+writes are outstanding is damage within a command and is not repeated here.
+link_check's surplus acknowledgement during a save covers it.
+
+``make e5-bench-eco2`` runs the five runs on the release 1.3 sources at
+0.909 ns and passes under the same rule as ``make e5-bench``. E5_ECO2_RTL can
+name other RTL files, and E5_ID_VERSION sets the ID version that the bench
+expects (the plusarg +id_version, 2 by default). All five runs pass.
+
+We ran the bench on release 1.2's RTL with E5_ID_VERSION=1, so that the ID
+read passes there. Four runs fail at the surplus-beat checks:
+
+.. list-table:: Surplus beat bench on release 1.2's RTL
+   :header-rows: 1
+
+   * - run
+     - first failures
+   * - test=extra_record
+     - LINK_ERROR_COUNT reads 1 from two edges after the second surplus beat,
+       where 2 is expected, and a later resume does not complete.
+   * - test=idle
+     - The save after a read beat that follows a finished resume does not
+       complete within 10,000 cycles and writes no descriptor.
+   * - test=command_cycle
+     - The save taken with a read beat at its edge does not complete.
+   * - test=count_edges
+     - The save after a read beat at the edge after the resume's last read
+       beat does not complete.
+   * - test=lost_record
+     - Passes, since its outcome is the same in both releases.
+
+Two planted faults change eco/eco2.patch, and both are built with ``make
+eco2-src``:
+
+- tests/faults/eco2_write_wrap.patch puts release 1.1's acknowledgement
+  register back, so an acknowledgement with no write outstanding is counted
+  and wraps the write count.
+- tests/faults/eco2_read_wrap.patch puts release 1.1's read term back, so a
+  beat taken while the cursor is active is a read beat with no read
+  outstanding and wraps the read count.
+
+Sign-off's faults check planted each in a copy of the project and saw the
+link_check run of the copy's bench fail on it, with a save that did not
+complete within 60,000 cycles. The surplus beat bench, run directly in the
+simulator, fails on both faults in four of its five runs. Sign-off's bench
+check runs only the design's own bench, so it does not show this.
+
+In a sign-off run of the design, bench, coverage and mutants checks on the
+release 1.3 design file with the surplus beat bench as its extra bench,
+lines and branches are covered 100% by the design's own bench, and 28 of 30
+mutants (all) and 18 of 20 (control) are caught. Three survivors are those
+of release 1.0 (write_turn, the pacer's allowance, clear_set). The fourth is
+u_mem_if.reading stuck at 0 in the term of take_ack. Release 1.3 registers
+an acknowledgement only while writes are outstanding. Writes are outstanding
+only during a save, when the cursor is idle and reading is low, so we found
+no state in which the mutant changes an output. This is an argument and not
+a proof. Gate-level simulation of the new benches was not run.
