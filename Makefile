@@ -51,6 +51,7 @@ vt-mix: $(NETLIST)
 include flow/stages.mk
 include flow/eco1.mk
 include flow/fast.mk
+include flow/eco2.mk
 
 # TESTBENCH
 .PHONY: bench
@@ -95,13 +96,17 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 EARLY_A0 ?= $(NETLIST)
 EARLY_B0 ?= $(NETLIST)
 
-.PHONY: signoff-ci signoff-early signoff-early-a0 signoff-early-b0
+.PHONY: signoff-ci signoff-ci-eco1 signoff-ci-eco2 signoff-early signoff-early-a0 signoff-early-b0
 signoff-ci:
 	signoff run signoff/ifr_a0.toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/ci/so_a0
 
 # the same checks on release 1.1's patched copy of the sources
 signoff-ci-eco1: eco1-bench-ready
 	signoff run signoff/ifr_a0_eco1.toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/ci/so_a0_eco1
+
+# and on release 1.3's
+signoff-ci-eco2: eco2-src
+	signoff run signoff/ifr_a0_fast_eco2.toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/ci/so_a0_fast_eco2
 
 signoff-early: signoff-early-a0 signoff-early-b0
 
@@ -111,23 +116,8 @@ signoff-early-a0: $(EARLY_A0)
 signoff-early-b0: $(EARLY_B0)
 	signoff run signoff/ifr_b0.toml -j $(SIGNOFF_JOBS) --early $(EARLY_B0) --out $(BUILD)/ci/early_b0
 
-# WHOLE SIGN-OFF
-# Every level from the netlist to GDS and the hand-off views, then the sign-off command for each revision and the
-# project's own checks. A failing item stops nothing, so that one run reports everything; the closing line counts.
-# release 1.1, the ECO on the layouts of release 1.0
-ECO1_STEPS := eco1-a0 eco1-b0 views-a0-eco1 views-b0-eco1 signoff-a0-eco1 signoff-b0-eco1 fp-check-final-a0-eco1 \
-  fp-check-final-b0-eco1 pin-check-a0-eco1 pin-check-b0-eco1 pin-check-eco1 clock-report-a0-eco1 \
-  clock-report-b0-eco1 scan-shift-a0-eco1 scan-shift-b0-eco1 net-check-a0-eco1 net-check-b0-eco1
-# release 1.2, the fast grade
-FAST_STEPS := fast-final-a0 fast-final-b0 fast-views-a0 fast-views-b0 signoff-a0-fast signoff-b0-fast fast-vt-mix fast-vt-mix-final \
-  fast-fp-check-a0 fast-fp-check-b0 fast-fp-check-final-a0 fast-fp-check-final-b0 pin-check-a0-fast \
-  pin-check-b0-fast pin-check-fast fast-clock-report-a0 fast-clock-report-b0 fast-scan-shift-a0 \
-  fast-scan-shift-b0 fast-grant-report-a0 fast-grant-report-b0 xcheck-fast e5-bench
-SIGNOFF_STEPS := final-a0 final-b0 views-a0 views-b0 signoff-a0 signoff-b0 vt-mix fp-check-a0 fp-check-b0 \
-  fp-check-final-a0 fp-check-final-b0 \
-  pin-check clock-report-a0 clock-report-b0 scan-shift-a0 scan-shift-b0 xcheck $(ECO1_STEPS) $(FAST_STEPS)
-
-.PHONY: signoff signoff-a0 signoff-b0
+# SIGN-OFF OF RELEASE 1.0
+.PHONY: signoff-a0 signoff-b0
 signoff-a0: $(BUILD)/ifr_a0/final.gds views-a0
 	signoff run signoff/ifr_a0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifr_a0
 
@@ -145,70 +135,18 @@ released-views: views
 	    for view in $(RELEASED_VIEWS); do cp $(BUILD)/ifr_$$revision/views/$$view views/ifr_$$revision/; done; \
 	done
 
-signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "== $$step"; start=$$SECONDS; \
-	    if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
-	    else result=FAILED; failed=$$((failed + 1)); fi; \
-	    echo "== $$step $$result after $$((SECONDS - start)) s"; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
 # RELEASE
-# The whole sign-off under the release bars, and the DRC deck on further draws of windows for each revision.
+# The whole sign-off under the release bars, and the DRC deck on further draws of windows for each level.
 # Nothing may be open. A release run compares the figures with runs/signoff.csv and can't write it, so after a
 # change that moves them the record is renewed first by make record, in a run of its own.
-DRC_SEEDS := 2 3
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-DRC_LEVELS := a0 b0 a0_eco1 b0_eco1 a0_fast b0_fast
-RELEASE_STEPS := $(SIGNOFF_STEPS) $(addprefix drc-draws-,$(DRC_LEVELS))
-
-# level, its GDS
-.PHONY: release $(addprefix drc-draws-,$(DRC_LEVELS))
-define drc_draws
-drc-draws-$(1): $(2)
-	@mkdir -p $(BUILD)/drc; status=0; for seed in $(DRC_SEEDS); do \
-	    signoff run signoff/ifr_$(1).toml -j $(SIGNOFF_JOBS) --only drc --seed $$$$seed \
-	        --out $(BUILD)/drc/ifr_$(1)_$$$$seed > $(BUILD)/drc/ifr_$(1)_$$$$seed.log 2>&1 || status=1; \
-	    tail -n 4 $(BUILD)/drc/ifr_$(1)_$$$$seed.log; \
-	done; \
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(BUILD)/signoff/ifr_$(1) \
-	    $(foreach seed,$(DRC_SEEDS),$(BUILD)/drc/ifr_$(1)_$(seed)) || status=1; \
-	exit $$$$status
-endef
-$(foreach level,a0 b0 a0_eco1 b0_eco1,$(eval $(call drc_draws,$(level),$(BUILD)/ifr_$(level)/final.gds)))
-$(foreach revision,a0 b0,$(eval $(call drc_draws,$(revision)_fast,fast-final-$(revision))))
-
-.PHONY: record
-record:
-	$(MAKE) --no-print-directory signoff-a0 SIGNOFF_FLAGS=--record
-	$(MAKE) --no-print-directory signoff-b0 SIGNOFF_FLAGS=--record
-	$(MAKE) --no-print-directory signoff-a0-eco1 SIGNOFF_FLAGS=--record
-	$(MAKE) --no-print-directory signoff-b0-eco1 SIGNOFF_FLAGS=--record
-	$(MAKE) --no-print-directory signoff-a0-fast SIGNOFF_FLAGS=--record
-	$(MAKE) --no-print-directory signoff-b0-fast SIGNOFF_FLAGS=--record
-
-release:
-	@passed=0; failed=0; \
-	for step in $(RELEASE_STEPS); do \
-	    echo "== $$step"; start=$$SECONDS; \
-	    if $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=--release; then \
-	        result=passed; passed=$$((passed + 1)); \
-	    else result=FAILED; failed=$$((failed + 1)); fi; \
-	    echo "== $$step $$result after $$((SECONDS - start)) s"; \
-	done; \
-	echo "== $(words $(RELEASE_STEPS)) steps after $$SECONDS s"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+include flow/release.mk
 
 # CI
 # Every step runs, also after one has failed, and the last line counts them.
 CI_FAST_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := signoff-ci signoff-ci-eco1 synth vt-mix place-a0 place-b0 equiv equiv-fault signoff-early-a0 signoff-early-b0 \
   fp-check-a0 fp-check-b0 pin-check signoff-ci-fast e5-bench fast-place-a0 fast-place-b0 signoff-early-a0-fast \
-  signoff-early-b0-fast fast-fp-check-a0 fast-fp-check-b0 fast-pin-check
+  signoff-early-b0-fast fast-fp-check-a0 fast-fp-check-b0 fast-pin-check signoff-ci-eco2 e5-bench-eco2
 
 .PHONY: ci
 ci:
