@@ -809,4 +809,6 @@ u_mem_if.reading stuck at 0 in the term of take_ack. Release 1.3 registers
 an acknowledgement only while writes are outstanding. Writes are outstanding
 only during a save, when the cursor is idle and reading is low, so we found
 no state in which the mutant changes an output. This is an argument and not
-a proof. Gate-level simulation of the new benches was not run.
+a proof. Sign-off's gate-level simulation runs the copy's twelve runs,
+link_check included, on the release 1.3 netlist and on each ECO netlist (run
+r11). The surplus beat bench was not run at gate level.

@@ -41,6 +41,20 @@ ifr_a0_fast,setup_slack_ns,0.022336
 ifr_a0_fast,synth_cells,31548
 ifr_a0_fast,timed_endpoints,38110
 ifr_a0_fast,wire_length_um,337603
+ifr_a0_fast_eco2,bench_restore_cycles,8304
+ifr_a0_fast_eco2,cell_area_um2,6081.41
+ifr_a0_fast_eco2,core_area_um2,35958.3
+ifr_a0_fast_eco2,die_area_um2,36578.3
+ifr_a0_fast_eco2,excepted_endpoints,8
+ifr_a0_fast_eco2,exceptions,8
+ifr_a0_fast_eco2,hold_slack_ns,0.00152
+ifr_a0_fast_eco2,max_delays_ns,1.909
+ifr_a0_fast_eco2,period_ns,0.909
+ifr_a0_fast_eco2,power_mw,76.463
+ifr_a0_fast_eco2,setup_slack_ns,0.022369
+ifr_a0_fast_eco2,synth_cells,31742
+ifr_a0_fast_eco2,timed_endpoints,38110
+ifr_a0_fast_eco2,wire_length_um,337663
 ifr_b0,bench_restore_cycles,8304
 ifr_b0,cell_area_um2,5857.88
 ifr_b0,core_area_um2,34158.8
@@ -83,3 +97,17 @@ ifr_b0_fast,setup_slack_ns,0.011621
 ifr_b0_fast,synth_cells,31548
 ifr_b0_fast,timed_endpoints,38110
 ifr_b0_fast,wire_length_um,335596
+ifr_b0_fast_eco2,bench_restore_cycles,8304
+ifr_b0_fast_eco2,cell_area_um2,6073.91
+ifr_b0_fast_eco2,core_area_um2,34158.8
+ifr_b0_fast_eco2,die_area_um2,34749.4
+ifr_b0_fast_eco2,excepted_endpoints,8
+ifr_b0_fast_eco2,exceptions,8
+ifr_b0_fast_eco2,hold_slack_ns,0.002135
+ifr_b0_fast_eco2,max_delays_ns,1.909
+ifr_b0_fast_eco2,period_ns,0.909
+ifr_b0_fast_eco2,power_mw,76.2446
+ifr_b0_fast_eco2,setup_slack_ns,0.011618
+ifr_b0_fast_eco2,synth_cells,31742
+ifr_b0_fast_eco2,timed_endpoints,38110
+ifr_b0_fast_eco2,wire_length_um,335648
