@@ -303,3 +303,6 @@ Records:
 - r10_release_1_2.rst: release 1.2, make release of all six levels in a
   fresh clone of a8aaa42, stopped by hand in its DRC draws, and the fast
   levels' draws after it.
+- r11_eco2.rst: release 1.3, the metal-only ECO of the fast layouts: the
+  netlist, spares used, nets routed again, layers changed, slack of the
+  changed paths, and one sign-off of each new level with --record.
