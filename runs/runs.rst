@@ -280,6 +280,106 @@ violations where no deck ran. Area is the standard cells' area without fill.
      - 0
      - 0 (the run's own draw)
      - 6,074
+   * - r11
+     - ecf952c
+     - A0, release 1.3 ECO
+     - sign-off --record, PASS
+     - +22.4
+     - 0
+     - +1.5
+     - not reported (metal-only ECO)
+     - 0 (the run's own draw)
+     - 6,081
+   * - r11
+     - ecf952c
+     - B0, release 1.3 ECO
+     - sign-off --record, PASS
+     - +11.6
+     - 0
+     - +2.1
+     - not reported (metal-only ECO)
+     - 0 (the run's own draw)
+     - 6,074
+   * - r12
+     - ecf952c (v1.3)
+     - A0
+     - sign-off --release, PASS
+     - +10.6
+     - 0
+     - +3.8
+     - 0
+     - 0 (142 of 400 windows over three draws)
+     - 5,852
+   * - r12
+     - ecf952c (v1.3)
+     - B0
+     - sign-off --release, PASS
+     - +41.8
+     - 0
+     - +1.9
+     - 0
+     - 0 (137 of 368 windows over three draws)
+     - 5,858
+   * - r12
+     - ecf952c (v1.3)
+     - A0, release 1.1 ECO
+     - sign-off --release, PASS
+     - +10.2
+     - 0
+     - +3.8
+     - not reported (incremental)
+     - 0 (142 of 400 windows over three draws)
+     - 5,895
+   * - r12
+     - ecf952c (v1.3)
+     - B0, release 1.1 ECO
+     - sign-off --release, PASS
+     - +29.0
+     - 0
+     - +1.9
+     - not reported (incremental)
+     - 0 (137 of 368 windows over three draws)
+     - 5,904
+   * - r12
+     - ecf952c (v1.3)
+     - A0, fast grade
+     - sign-off --release, PASS
+     - +22.3
+     - 0
+     - +1.5
+     - 0
+     - 0 (140 of 400 windows over three draws)
+     - 6,081
+   * - r12
+     - ecf952c (v1.3)
+     - B0, fast grade
+     - sign-off --release, PASS
+     - +11.6
+     - 0
+     - +2.1
+     - 0
+     - 0 (134 of 368 windows over three draws)
+     - 6,074
+   * - r12
+     - ecf952c (v1.3)
+     - A0, release 1.3 ECO
+     - sign-off --release, PASS
+     - +22.4
+     - 0
+     - +1.5
+     - not reported (metal-only ECO)
+     - 0 (140 of 400 windows over three draws)
+     - 6,081
+   * - r12
+     - ecf952c (v1.3)
+     - B0, release 1.3 ECO
+     - sign-off --release, PASS
+     - +11.6
+     - 0
+     - +2.1
+     - not reported (metal-only ECO)
+     - 0 (134 of 368 windows over three draws)
+     - 6,074
 
 Records:
 
@@ -306,3 +406,5 @@ Records:
 - r11_eco2.rst: release 1.3, the metal-only ECO of the fast layouts: the
   netlist, spares used, nets routed again, layers changed, slack of the
   changed paths, and one sign-off of each new level with --record.
+- r12_release_1_3.rst: release 1.3, make release of all eight levels in a
+  fresh clone of ecf952c, DRC draws included, ended by itself in 4 h 15 min.
