@@ -25,4 +25,10 @@ simulate = $(SIM) sim --top $(1) $(addprefix -v ,$(CELL_MODELS)) $(2) $(3)
 # Every register and macro must start unknown here, so no two-state or initial-value option is added.
 simulate_four_state = $(SIM) sim --top $(1) $(addprefix -v ,$(CELL_MODELS)) $(2) $(3)
 
+# GATE SIMULATION
+# One run on a netlist: top, cell models, sources, plusargs. The cells run without their specify
+# blocks, with zero delay, and the netlist starts unknown as the RTL does.
+SIM_THREADS ?= 4
+simulate_gates = $(SIM) sim --top $(1) -nospecify --threads $(SIM_THREADS) $(addprefix -v ,$(2)) $(3) $(4)
+
 include tools/equiv.mk
