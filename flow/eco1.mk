@@ -88,7 +88,7 @@ $(call flow_dir,$(1)_eco1)/scan_shift/result.log: $(call flow_dir,$(1)_eco1)/fin
   $(MACRO_MODELS)
 	$(PYTHON) scripts/scan_shift.py $(call flow_dir,$(1)_eco1)/final.v $(call flow_dir,$(1)_eco1)/scan_shift \
 	  $(MACRO_MODELS)
-	$$(call simulate,scan_shift_tb,-f $(call flow_dir,$(1)_eco1)/scan_shift/scan_shift.f) > $$@.run 2>&1 \
+	$$(call simulate_gates,scan_shift_tb,,-f $(call flow_dir,$(1)_eco1)/scan_shift/scan_shift.f,) > $$@.run 2>&1 \
 	  || { tail -n 20 $$@.run; exit 1; }
 	mv $$@.run $$@
 

@@ -133,7 +133,7 @@ $(call eco2_dir,$(1))/grant_report.log: $(call eco2_dir,$(1))/views/ifr_engine.l
 
 $(call eco2_dir,$(1))/scan_shift/result.log: $(call eco2_dir,$(1))/final.odb scripts/scan_shift.py $(MACRO_MODELS)
 	$(PYTHON) scripts/scan_shift.py $(call eco2_dir,$(1))/final.v $(call eco2_dir,$(1))/scan_shift $(MACRO_MODELS)
-	$$(call simulate,scan_shift_tb,-f $(call eco2_dir,$(1))/scan_shift/scan_shift.f) > $$@.run 2>&1 \
+	$$(call simulate_gates,scan_shift_tb,,-f $(call eco2_dir,$(1))/scan_shift/scan_shift.f,) > $$@.run 2>&1 \
 	  || { tail -n 20 $$@.run; exit 1; }
 	mv $$@.run $$@
 

@@ -232,8 +232,7 @@ def main():
     bench = os.path.join(args.out_dir, "scan_shift_tb.sv")
     with open(bench, "w") as out:
         out.write(testbench(args.top, ports, traced, args.period))
-    files = ["-nospecify"]
-    files += [f"-v {os.path.join(STDCELL_DIR, name)}" for name in sorted(os.listdir(STDCELL_DIR))
+    files = [f"-v {os.path.join(STDCELL_DIR, name)}" for name in sorted(os.listdir(STDCELL_DIR))
               if name.startswith("asap7sc7p5t_") and name.endswith(".v")]
     files += [f"-v {os.path.abspath(model)}" for model in args.macro_models]
     files += [os.path.abspath(netlist_copy), os.path.abspath(bench)]
