@@ -88,6 +88,7 @@ equiv-fault: $(BUILD)/ifr_a0/5_stitch.odb $(NETLIST)
 # FOUR-STATE CHECK
 include tests/xcheck/xcheck.mk
 -include tests/e5/e5.mk
+include tests/formal/formal.mk
 
 # SIGN-OFF
 # CI judges the constraints on the placed DEF once the flow gives one (flow/stages.mk sets EARLY_A0 and EARLY_B0),
@@ -146,7 +147,8 @@ include flow/release.mk
 CI_FAST_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := signoff-ci signoff-ci-eco1 synth vt-mix place-a0 place-b0 equiv equiv-fault signoff-early-a0 signoff-early-b0 \
   fp-check-a0 fp-check-b0 pin-check signoff-ci-fast e5-bench fast-place-a0 fast-place-b0 signoff-early-a0-fast \
-  signoff-early-b0-fast fast-fp-check-a0 fast-fp-check-b0 fast-pin-check signoff-ci-eco2 e5-bench-eco2
+  signoff-early-b0-fast fast-fp-check-a0 fast-fp-check-b0 fast-pin-check signoff-ci-eco2 e5-bench-eco2 \
+  eco2-mutant-proof eco2-mutant-proof-planted
 
 .PHONY: ci
 ci:

@@ -20,7 +20,7 @@ ECO2_STEPS := eco2-a0 eco2-b0 eco2-views-a0 eco2-views-b0 signoff-a0-fast-eco2 s
   eco2-equiv-b0 eco2-timing-a0 eco2-timing-b0 eco2-fp-check-final-a0 eco2-fp-check-final-b0 eco2-pin-check-a0 \
   eco2-pin-check-b0 eco2-pin-check eco2-net-check-a0 eco2-net-check-b0 eco2-clock-report-a0 eco2-clock-report-b0 \
   eco2-scan-shift-a0 eco2-scan-shift-b0 eco2-grant-report-a0 eco2-grant-report-b0 eco2-vt-mix eco2-xcheck \
-  e5-bench-eco2 e5-bench-eco2-gates
+  e5-bench-eco2 e5-bench-eco2-gates eco2-mutant-proof eco2-mutant-proof-planted
 SIGNOFF_STEPS := $(BASE_STEPS) $(ECO1_STEPS) $(FAST_STEPS) $(ECO2_STEPS)
 
 # Steps that write a layout or its views. Name a new release's build steps here too, or they run among the
