@@ -805,10 +805,129 @@ release 1.3 design file with the surplus beat bench as its extra bench,
 lines and branches are covered 100% by the design's own bench, and 28 of 30
 mutants (all) and 18 of 20 (control) are caught. Three survivors are those
 of release 1.0 (write_turn, the pacer's allowance, clear_set). The fourth is
-u_mem_if.reading stuck at 0 in the term of take_ack. Release 1.3 registers
-an acknowledgement only while writes are outstanding. Writes are outstanding
-only during a save, when the cursor is idle and reading is low, so we found
-no state in which the mutant changes an output. This is an argument and not
-a proof. Sign-off's gate-level simulation runs the copy's twelve runs,
+u_mem_if.reading stuck at 0 in the term of take_ack. take_ack reaches only
+ack_seen and link_mismatch, and link_mismatch gives the read term priority,
+so the mutant can differ from the design only when a beat is taken while the
+cursor reads and a write is outstanding. We proved that no reachable state
+allows this (Proof of the fourth survivor, below), so no test can catch this
+mutant. Sign-off's gate-level simulation runs the copy's twelve runs,
 link_check included, on the release 1.3 netlist and on each ECO netlist (run
-r11). The surplus beat bench was not run at gate level.
+r11). The surplus beat bench runs on the same netlists as described below.
+
+Surplus beat bench on netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make e5-bench-eco2-gates`` runs the five runs of the surplus beat bench on
+gate netlists and passes under the same rule as ``make e5-bench-eco2``. By
+default it takes release 1.3's synthesized netlist and the ECO netlists of A0
+and B0 as they stand in build, and it rebuilds none of them.
+E5_GATES_NETLISTS can name other netlists. The release target runs it after
+the builds.
+
+The cells run on the kit's models at zero delay, without their timing
+blocks, and the macros on their own models. The kit models only the RVT
+cells, so copies renamed for LVT and SLVT are made under build at run time,
+since the three flavours differ only in timing. scan_en and test_mode are
+held at 0, and every register starts unknown, as in the RTL runs. The bench
+drives and reads only the engine's ports, so every check of the five runs
+applies to a netlist unchanged.
+
+All fifteen runs pass, in 2 to 4 s each (run r13,
+runs/r13/surplus_bench_gates.txt). On release 1.2's fast A0 final netlist,
+with E5_ID_VERSION=1, the same four runs fail as on release 1.2's RTL, at
+the same checks, and lost_record passes.
+
+The following was not run at gate level:
+
+- Timing. The runs have no delays and no timing checks, so the changed
+  paths rest on sign-off's timing and on the slack table of run r11.
+- The RTL's own assertions, which a netlist does not contain.
+- Random start states. Sign-off's gate-level simulation uses them for the
+  design's own bench only.
+- The two planted faults of release 1.3, and release 1.2's B0 and
+  synthesized netlists.
+
+Proof of the fourth survivor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco2-mutant-proof`` patches a copy of the sources under build/formal
+as ``make eco2-src`` does and runs SymbiYosys on it. It proves that, in
+every state that ifr_engine reaches once its internal reset has acted,
+u_mem_if.reading and a non-zero writes_left never hold together. The same
+run proves that the mutant's next values of ack_seen and link_mismatch equal
+the design's in each of these states. No other register of the mutant
+differs, so both designs leave reset equal and stay equal, and the mutant
+changes no output.
+
+The model is the whole engine at NUM_CLASSES = 6. These parts are replaced
+by values that are free in every cycle:
+
+- the AXI4-Lite interface, the registers, the intake, the coalescer, the
+  region table with its eight macros, the read buffer with its macro, the
+  expander, the pacer and the prefetch port
+- the seven clock gates and the flip-flops that they clock (the packer's
+  record buffers and the unloader's entry register)
+
+Free values cover every behaviour of these parts, so a proof over the model
+holds for the engine. Control, the unloader's sequencing, the packer's counts
+and flush, the write buffer and the memory link unit are kept as written. The
+write buffer's macro keeps its behavioural model (macros/fakeram7_64x256.sv),
+because a save ends on the class code that the descriptor's first row
+carries through it. Only the AXI4-Lite interface and the synchronizer of its
+reset run on aclk, and the synchronizer drives only that interface, so every
+remaining flip-flop is on clk and each step of the model is one clk cycle.
+
+The proof assumes only that rst_n is low in the first three cycles and that
+scan_en and test_mode are low. rst_n is free afterwards, so a reset at any
+later cycle is covered. Every other input is free, including each beat and
+flag on the response port.
+
+The property is not inductive by itself. The checker
+(tests/formal/ifr_surplus_check.sv, bound into ifr_engine) adds 14
+invariants, and all of them are proved with it. They state that:
+
+- commands are taken only in IDLE and RESUME, and the cursor is idle outside
+  IDLE, RESUME, ABORT and the cycle in which save_start is high
+- before the unload starts, the unloader, packer, write buffer, write stream
+  and write counts are empty
+- a descriptor row in the write buffer, on its read port, in the stage, in
+  the request register or already sent is the last row of its save, and the
+  packer has finished
+- save_done rises only once every write has been acknowledged, and the write
+  side is then empty
+
+k-induction with the yices solver closes at depth 2. The model holds 495
+state bits once the logic outside the checks' input cone is removed, and the
+proof took 79 s of wall time with two processes (run r13,
+runs/r13/formal.txt).
+
+We tried property directed reachability (abc pdr) first. On the property
+alone it was still open after 15 minutes at frame 18. With the invariants as
+separate properties it proved 6 of the 17 in the first 6 minutes, and we
+stopped it. On their conjunction, which k-induction proves at depth 2, it was
+still open after 15 minutes at frame 68.
+
+``make eco2-mutant-proof-planted`` applies tests/formal/ack_wrap.patch,
+which puts back release 1.1's acknowledgement register, and checks 14 cycles
+from reset. It passes only when the property fails. An acknowledgement taken
+during the table clear wraps the write count, a resume follows, and in cycle
+11 a read beat is taken while the count shows writes outstanding, so the
+mutant's ack_seen differs there. The run took 136 s in run r13. We also
+planted a fault that lets a save complete once its descriptor has been sent
+rather than acknowledged. The induction then fails at the save_done
+invariant. A counterexample to the property itself needs a full unload scan
+of about 540 cycles, and bounded checking reached 106 cycles in 3 minutes,
+so we have none.
+
+Both targets stop after FORMAL_TIMEOUT seconds (1,800 by default), and a
+time-out, an undecided result or an error fails them. When induction fails,
+the solver's driver stops with an error while it writes the induction trace,
+so such a run ends as an error and not as undecided. The targets fail on
+both alike. CI and the release target run both.
+
+The proof does not cover:
+
+- the replaced units, whose outputs it takes as free
+- the write buffer's macro beyond its behavioural model
+- other values of NUM_CLASSES
+- the netlists, which the equivalence check relates to this RTL

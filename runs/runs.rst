@@ -408,3 +408,6 @@ Records:
   changed paths, and one sign-off of each new level with --record.
 - r12_release_1_3.rst: release 1.3, make release of all eight levels in a
   fresh clone of ecf952c, DRC draws included, ended by itself in 4 h 15 min.
+- r13_netlist_bench_and_proof.rst: the surplus beat bench on the release 1.3
+  netlists, and the proof that the surviving mutant of release 1.3 changes
+  no register.
