@@ -52,6 +52,7 @@ include flow/stages.mk
 include flow/eco1.mk
 include flow/fast.mk
 include flow/eco2.mk
+include flow/s0.mk
 
 # TESTBENCH
 .PHONY: bench
@@ -148,7 +149,7 @@ CI_FAST_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := signoff-ci signoff-ci-eco1 synth vt-mix place-a0 place-b0 equiv equiv-fault signoff-early-a0 signoff-early-b0 \
   fp-check-a0 fp-check-b0 pin-check signoff-ci-fast e5-bench fast-place-a0 fast-place-b0 signoff-early-a0-fast \
   signoff-early-b0-fast fast-fp-check-a0 fast-fp-check-b0 fast-pin-check signoff-ci-eco2 e5-bench-eco2 \
-  eco2-mutant-proof eco2-mutant-proof-planted
+  eco2-mutant-proof eco2-mutant-proof-planted s0-place-s0 signoff-early-s0 s0-fp-check-s0 s0-pin-check-placed
 
 .PHONY: ci
 ci:

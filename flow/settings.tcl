@@ -17,8 +17,8 @@ set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth
 set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/flow.sdc"}]
 set results_dir $::env(RESULTS)
 set revision $::env(REVISION)
-if {$revision ni {A0 B0}} {
-  error "REVISION must be A0 or B0, not $revision"
+if {$revision ni {A0 B0 S0}} {
+  error "REVISION must be A0, B0 or S0, not $revision"
 }
 # The fast grade (release 1.2) keeps each revision's outline and pins, and
 # reads its own settings from flow/fast.tcl after these.
@@ -29,10 +29,17 @@ if {$grade ni {base fast}} {
 
 # OUTLINE
 # The A0 frame is the chip frame. B0 gives up the west strip and takes its
-# origin at its own west edge, so a chip x is a B0 x plus the strip.
+# origin at its own west edge, so a chip x is a B0 x plus the strip. The
+# compact derivative S0 takes its outline, macro arrangement, pin plan, grid
+# pitch and spare pitch from flow/s0.tcl.
 set outline_width 241.92
+set west_strip 1
+set arrangement columns
+if {$revision eq "S0"} {
+  source [file join [file dirname [info script]] s0.tcl]
+}
 set outline_height [expr {$outline_width / 1.6}]
-set strip_width [expr {$outline_width / 20.0}]
+set strip_width [expr {$west_strip ? $outline_width / 20.0 : 0.0}]
 set frame_shift [expr {$revision eq "B0" ? $strip_width : 0.0}]
 set die_width [expr {$outline_width - $frame_shift}]
 set die_height $outline_height
@@ -56,7 +63,9 @@ set macro_halo 1.08
 set macro_grid_halo 0.54
 set west_logic_width 15.66            ;# AXI4-Lite, registers, reset synchronizers, 14 um rows in B0
 set spine_width 16.2                  ;# slices of two ways
-set link_channel_width 16.2           ;# write buffer pins and mem_req_ registers, rows as wide as a spine's
+if {![info exists link_channel_width]} {
+  set link_channel_width 16.2         ;# write buffer pins and mem_req_ registers, rows as wide as a spine's
+}
 set edge_clearance 14.0               ;# rows narrower than this beside a macro get no taps
 # Abutting macros leave the router no room between the pins at one edge and the
 # obstruction of the next, so neighbours keep these gaps. A tag stands 2.16 um
@@ -74,7 +83,9 @@ set pin_strap_clearance 0.1
 
 # POWER GRID
 set supply_pin_layer M9
-set cell_strap_pitch $strip_width      ;# vertical pitches equal the strip, so B0 keeps A0's chip x
+if {![info exists cell_strap_pitch]} {
+  set cell_strap_pitch $strip_width    ;# vertical pitches equal the strip, so B0 keeps A0's chip x
+}
 set m5_cell_strap {width 0.12 offset 3.24}
 set m5_macro_strap {width 0.12 pitch 4.32 offset 2.3}
 set m6_strap {width 0.288 pitch 5.4 offset 1.863}        ;# no strap in the edge row of gcells, where the south pins turn

@@ -2,7 +2,9 @@
 # The floorplan check reads these settings too: its bound on the distance from
 # a logic cell to a set is the diagonal of a square of the pitch.
 set spare_prefix spare
-set spare_pitch 30.24                 ;# um, 14 row and M4 track steps
+if {![info exists spare_pitch]} {
+  set spare_pitch 30.24               ;# um, 14 row and M4 track steps
+}
 set spare_reach 10.8                  ;# um, farthest row searched for free sites
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_set {

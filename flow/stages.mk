@@ -8,9 +8,14 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 
 FLOW_REVISIONS := a0 b0
+# The compact derivative S0 is laid out by a make of its own (flow/s0.mk), in
+# build/s0 for the chosen macro arrangement and build/s0_<arrangement> for another.
+S0_ARRANGEMENT ?= stacked
+S0 := $(or $(BUILD),build)/s0$(if $(filter-out stacked,$(S0_ARRANGEMENT)),_$(S0_ARRANGEMENT))
+S0_PIN_ORDER := $(S0)/pin_order.txt
 # A grade other than the 1.0 GHz one (FLOW_GRADE=fast) adds its settings file, flow/<grade>.tcl, which
 # flow/settings.tcl reads last.
-FLOW_SETTINGS := flow/settings.tcl$(if $(FLOW_GRADE), flow/$(FLOW_GRADE).tcl flow/spares.tcl)
+FLOW_SETTINGS := flow/settings.tcl$(if $(FLOW_GRADE), flow/$(FLOW_GRADE).tcl flow/spares.tcl)$(if $(filter s0,$(FLOW_REVISIONS)), flow/s0.tcl)
 FUNC_SDC ?= constraints/func.sdc
 flow_script_1_floorplan := flow/floorplan.tcl
 flow_script_2_pdn := flow/pdn.tcl
@@ -21,8 +26,9 @@ flow_script_5_stitch := flow/stitch.tcl
 FLOW_BUILD ?= $(or $(BUILD),build)
 flow_dir = $(FLOW_BUILD)/ifr_$(1)
 flow_env = REVISION=$(call flow_upper,$(1)) RESULTS=$(call flow_dir,$(1)) \
-  NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)$(if $(FLOW_GRADE), GRADE=$(FLOW_GRADE) FUNC_SDC=$(FUNC_SDC))
-flow_upper = $(subst a,A,$(subst b,B,$(1)))
+  NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)$(if $(FLOW_GRADE), GRADE=$(FLOW_GRADE) FUNC_SDC=$(FUNC_SDC))$(if \
+  $(filter s0,$(1)), PIN_ORDER=$(S0_PIN_ORDER) S0_ARRANGEMENT=$(S0_ARRANGEMENT) VIEW_TARGET=s0-views-s0)
+flow_upper = $(subst a,A,$(subst b,B,$(subst s,S,$(1))))
 
 # placed DEF of each revision, for the early sign-off run
 PLACED_DEF_a0 := $(call flow_dir,a0)/5_stitch.def
@@ -43,7 +49,7 @@ $(call flow_dir,$(1))/$(2).odb: $(call flow_dir,$(1))/$(2).inputs
 endef
 
 define flow_revision
-$(eval $(call flow_stage,$(1),1_floorplan,$(FLOW_NETLIST)))
+$(eval $(call flow_stage,$(1),1_floorplan,$(FLOW_NETLIST)$(if $(filter s0,$(1)), $(S0_PIN_ORDER))))
 $(eval $(call flow_stage,$(1),2_pdn,$(call flow_dir,$(1))/1_floorplan.odb))
 $(eval $(call flow_stage,$(1),3_scan_swap,$(call flow_dir,$(1))/2_pdn.odb))
 $(eval $(call flow_stage,$(1),4_place,$(call flow_dir,$(1))/3_scan_swap.odb $(FLOW_SDC)))
@@ -51,11 +57,15 @@ $(eval $(call flow_stage,$(1),5_stitch,$(call flow_dir,$(1))/4_place.odb $(FLOW_
 
 $(call flow_dir,$(1))/5_stitch.def: $(call flow_dir,$(1))/5_stitch.odb
 
-.PHONY: place-$(1) fp-check-$(1) congestion-$(1) layout-image-$(1)
+.PHONY: place-$(1) fp-check-$(1) path-report-$(1) congestion-$(1) layout-image-$(1)
 place-$(1): $(call flow_dir,$(1))/5_stitch.odb
 
 fp-check-$(1): $(call flow_dir,$(1))/5_stitch.odb
 	$(call flow_env,$(1)) $$(PNR) -exit -no_init -log $(call flow_dir,$(1))/fp_check.log scripts/fp_check.tcl
+
+# worst setup path of each group that binds the floorplan, at placement
+path-report-$(1): $(call flow_dir,$(1))/5_stitch.odb
+	$(call flow_env,$(1)) $$(PNR) -exit -no_init -log $(call flow_dir,$(1))/path_report.log scripts/path_report.tcl
 
 congestion-$(1): $(call flow_dir,$(1))/5_stitch.odb
 	$(call flow_env,$(1)) $$(PNR) -exit -no_init -log $(call flow_dir,$(1))/congestion.log scripts/congestion.tcl

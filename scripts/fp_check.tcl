@@ -16,17 +16,27 @@ proc judge {name figure target passed {detail ""}} {
 }
 
 # FLOW SETTINGS
-set step 8.64
+# S0 steps by 0.432 um of width, whole sites and M5 tracks, and has no strip.
+set step [expr {$revision eq "S0" ? 0.432 : 8.64}]
 set width_steps [expr {$outline_width / $step}]
 judge "outline width" "$outline_width um" "multiple of $step um" \
   [expr {abs($width_steps - round($width_steps)) < 1e-6}]
 judge "outline aspect" [format %.3f [expr {$outline_width / $outline_height}]] 1.600 \
   [expr {abs($outline_width / $outline_height - 1.6) < 1e-6}]
-judge "strip" [format "%.3f um" $strip_width] "W/20" [expr {abs($strip_width * 20 - $outline_width) < 1e-6}]
-# B0 keeps A0's vertical straps only if the strip is a whole number of their pitch.
-set strap_periods [expr {$strip_width / $cell_strap_pitch}]
-judge "vertical strap pitch" [format "%.3f um" $cell_strap_pitch] "divides the strip" \
-  [expr {abs($strap_periods - round($strap_periods)) < 1e-6}]
+if {$revision eq "S0"} {
+  set die_area [expr {$outline_width * $outline_height}]
+  judge "die area" [format "%.1f um2" $die_area] "at most 28000 um2" [expr {$die_area <= 28000.0}]
+  set strap_sites [expr {$cell_strap_pitch / $site_width}]
+  set strap_tracks [expr {$cell_strap_pitch / 0.048}]
+  judge "vertical strap pitch" [format "%.3f um" $cell_strap_pitch] "whole sites and M5 tracks" \
+    [expr {abs($strap_sites - round($strap_sites)) < 1e-6 && abs($strap_tracks - round($strap_tracks)) < 1e-6}]
+} else {
+  judge "strip" [format "%.3f um" $strip_width] "W/20" [expr {abs($strip_width * 20 - $outline_width) < 1e-6}]
+  # B0 keeps A0's vertical straps only if the strip is a whole number of their pitch.
+  set strap_periods [expr {$strip_width / $cell_strap_pitch}]
+  judge "vertical strap pitch" [format "%.3f um" $cell_strap_pitch] "divides the strip" \
+    [expr {abs($strap_periods - round($strap_periods)) < 1e-6}]
+}
 set die [$block getDieArea]
 set expected_width [expr {$revision eq "B0" ? $outline_width - $strip_width : $outline_width}]
 judge "die" "[to_um [$die dx]] x [to_um [$die dy]] um" [format "%.2f x %.2f um" $expected_width $outline_height] \
@@ -96,8 +106,13 @@ set utilization [expr {100.0 * $used / $core_area}]
 # A0 is sized to 50% when placed and held to 53.2% (0.95 x 56%) when final,
 # so that B0, with 95% of its core, stays at or below 56%.
 set final_layout [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
-set limit [expr {$revision eq "A0" ? ($final_layout ? 53.2 : 50.0) : 56.0}]
-judge "utilization" [format %.1f%% $utilization] "at most $limit%" [expr {$utilization <= $limit}]
+# The base's rules belong to its outline, so S0's utilization is reported only.
+if {$revision eq "S0"} {
+  judge "utilization" [format %.1f%% $utilization] "reported" 1
+} else {
+  set limit [expr {$revision eq "A0" ? ($final_layout ? 53.2 : 50.0) : 56.0}]
+  judge "utilization" [format %.1f%% $utilization] "at most $limit%" [expr {$utilization <= $limit}]
+}
 if {$revision eq "A0"} {
   set narrower [expr {$outline_width - $step}]
   set narrower_core [expr {($narrower - 2 * $core_side) * ([core_top_of [expr {$narrower / 1.6}]] - $core_bottom) * $dbu * $dbu}]
@@ -184,35 +199,78 @@ foreach inst $all_macros {
 
 # columns and buffers
 set problems {}
-foreach way {0 1 2 3} orient {MY R0 MY R0} {
-  set tag [dict get $macros tags $way]
-  set map [dict get $macros maps $way]
-  if {[$tag getOrient] ne $orient || [$map getOrient] ne $orient} {
-    lappend problems "way $way is not $orient"
-  }
-  set stack_gap [expr {[[$tag getBBox] yMin] - [[$map getBBox] yMax]}]
-  if {[[$tag getBBox] xMin] != [[$map getBBox] xMin] || $stack_gap < 0 || $stack_gap > [to_dbu 2.16]} {
-    lappend problems "way $way has its tag not on its map"
-  }
-  if {[[$map getBBox] yMin] - [$core yMin] >= $row} {
-    lappend problems "way $way stands [to_um [expr {[[$map getBBox] yMin] - [$core yMin]}]] um above the south core edge"
-  }
-}
-foreach way {0 1 2} {
-  set west [[dict get $macros maps $way] getBBox]
-  set east [[dict get $macros maps [expr {$way + 1}]] getBBox]
-  if {[$west xMax] > [$east xMin]} {
-    lappend problems "way $way is not west of way [expr {$way + 1}]"
-  }
-}
 set write [dict get $macros buffers write]
 set read [dict get $macros buffers read]
-if {[$write getOrient] ne "R0" || [$read getOrient] ne "MY"} {
-  lappend problems "buffers not R0 (write) and MY (read)"
-}
-foreach buffer [list $write $read] {
-  if {[[$buffer getBBox] yMax] != [$core yMax]} {
-    lappend problems "[$buffer getName] is not at the north edge"
+if {$arrangement in {columns stacked}} {
+  foreach way {0 1 2 3} orient {MY R0 MY R0} {
+    set tag [dict get $macros tags $way]
+    set map [dict get $macros maps $way]
+    if {[$tag getOrient] ne $orient || [$map getOrient] ne $orient} {
+      lappend problems "way $way is not $orient"
+    }
+    # S0's tags stand flush north, over a wider gap
+    set stack_gap [expr {[[$tag getBBox] yMin] - [[$map getBBox] yMax]}]
+    set stack_limit [expr {$arrangement eq "stacked" ? [to_dbu 6.48] : [to_dbu 2.16]}]
+    if {[[$tag getBBox] xMin] != [[$map getBBox] xMin] || $stack_gap < 0 || $stack_gap > $stack_limit} {
+      lappend problems "way $way has its tag not on its map"
+    }
+    if {$arrangement eq "stacked" && [$core yMax] - [[$tag getBBox] yMax] >= $row} {
+      lappend problems "way $way has its tag below the north core edge"
+    }
+    if {[[$map getBBox] yMin] - [$core yMin] >= $row} {
+      lappend problems "way $way stands [to_um [expr {[[$map getBBox] yMin] - [$core yMin]}]] um above the south core edge"
+    }
+  }
+  foreach way {0 1 2} {
+    set west [[dict get $macros maps $way] getBBox]
+    set east [[dict get $macros maps [expr {$way + 1}]] getBBox]
+    if {[$west xMax] > [$east xMin]} {
+      lappend problems "way $way is not west of way [expr {$way + 1}]"
+    }
+  }
+  if {[$write getOrient] ne "R0" || [$read getOrient] ne "MY"} {
+    lappend problems "buffers not R0 (write) and MY (read)"
+  }
+  if {[[$write getBBox] yMax] != [$core yMax]} {
+    lappend problems "[$write getName] is not at the north edge"
+  }
+  if {$arrangement eq "columns" && [[$read getBBox] yMax] != [$core yMax]} {
+    lappend problems "[$read getName] is not at the north edge"
+  }
+  if {$arrangement eq "stacked" && ([[$read getBBox] xMin] != [[$write getBBox] xMin]
+      || [[$read getBBox] yMax] > [[$write getBBox] yMin] || [[$write getBBox] xMin] < [[[dict get $macros tags 3] getBBox] xMax])} {
+    lappend problems "the read buffer is not under the write buffer east of the table"
+  }
+} else {
+  # map 0, tag 0, tag 1, map 1, map 2, tag 2, tag 3, map 3 from west to east,
+  # each buffer flush north over a tag pair
+  set expected {}
+  foreach {role way orient} {maps 0 MY tags 0 R0 tags 1 MY maps 1 R0 maps 2 MY tags 2 R0 tags 3 MY maps 3 R0} {
+    lappend expected [list [dict get $macros $role $way] $orient]
+  }
+  set previous ""
+  foreach entry $expected {
+    lassign $entry inst orient
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $orient} {
+      lappend problems "[$inst getName] is not $orient"
+    }
+    if {[$box yMin] - [$core yMin] >= $row} {
+      lappend problems "[$inst getName] is not on the south core edge"
+    }
+    if {$previous ne "" && [$box xMin] < [[$previous getBBox] xMax]} {
+      lappend problems "[$inst getName] is out of order"
+    }
+    set previous $inst
+  }
+  foreach buffer [list $write $read] way {0 2} {
+    set tag_box [[dict get $macros tags $way] getBBox]
+    set next_box [[dict get $macros tags [expr {$way + 1}]] getBBox]
+    set box [$buffer getBBox]
+    if {[$buffer getOrient] ne "MY" || [$box yMax] != [$core yMax] || [$box xMin] < [$tag_box xMin]
+        || [$box xMax] > [$next_box xMax]} {
+      lappend problems "[$buffer getName] is not MY over tags $way and [expr {$way + 1}] at the north edge"
+    }
   }
 }
 judge "table and buffers" "[llength $problems] problems" "as planned" [expr {[llength $problems] == 0}] [join $problems ", "]
@@ -418,7 +476,8 @@ foreach inst [$block getInsts] {
 }
 
 # The fast grade's placement repair may buffer a chain, so the walk follows
-# buffers and inverters to the next SI pin.
+# buffers and inverters to the next SI pin. In S0 a hop across a way column
+# took seven of them.
 proc scan_successor {net {depth 0}} {
   set next {}
   foreach iterm [$net getITerms] {
@@ -428,7 +487,7 @@ proc scan_successor {net {depth 0}} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend next $inst
-    } elseif {$depth < 6 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    } elseif {$depth < 12 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend next {*}[scan_successor [$output getNet] [expr {$depth + 1}]]

@@ -59,14 +59,104 @@ def side(pin, die):
     return "inside"
 
 
+EDGES = ("north", "east", "south", "west")
+
+
+def edge_order(pins, die):
+    places = {edge: [] for edge in EDGES + ("inside",)}
+    for name, pin in pins.items():
+        edge = side(pin, die)
+        # Midpoints, so that a pin's order does not depend on its width
+        along = pin[1] + pin[3] if edge in ("north", "south") else pin[2] + pin[4]
+        places[edge].append((along, name))
+    return {edge: sorted(entries) for edge, entries in places.items()}
+
+
+def compare_order(reference_def, layout_def):
+    _, die_reference, pins_reference, _ = read_def(reference_def)
+    _, die_layout, pins_layout, _ = read_def(layout_def)
+    faults = []
+    only_reference = sorted(set(pins_reference) - set(pins_layout))
+    only_layout = sorted(set(pins_layout) - set(pins_reference))
+    if only_reference:
+        faults.append(f"{len(only_reference)} pins only in the reference: {only_reference[:10]}")
+    if only_layout:
+        faults.append(f"{len(only_layout)} pins only in the layout: {only_layout[:10]}")
+    order_reference = edge_order(pins_reference, die_reference)
+    order_layout = edge_order(pins_layout, die_layout)
+    edge_reference = {name: edge for edge, entries in order_reference.items() for _, name in entries}
+    edge_layout = {name: edge for edge, entries in order_layout.items() for _, name in entries}
+
+    moved = [name for name in sorted(set(edge_reference) & set(edge_layout))
+             if edge_reference[name] != edge_layout[name]
+             and "inside" not in (edge_reference[name], edge_layout[name])]
+    for name in moved[:10]:
+        faults.append(f"{name} is on the {edge_reference[name]} edge of the reference "
+                      f"and the {edge_layout[name]} edge of the layout")
+    if len(moved) > 10:
+        faults.append(f"{len(moved) - 10} more pins changed edge")
+    for label, order in (("reference", order_reference), ("layout", order_layout)):
+        if order["inside"]:
+            faults.append(f"pins on no edge of the {label}: {[name for _, name in order['inside']][:10]}")
+
+    summary = []
+    for edge in EDGES:
+        names_reference = [name for _, name in order_reference[edge]]
+        names_layout = [name for _, name in order_layout[edge]]
+        ties = [f"{first} and {second} share one place on the {edge} edge of the {label}"
+                for label, entries in (("reference", order_reference[edge]), ("layout", order_layout[edge]))
+                for (along, first), (next_along, second) in zip(entries, entries[1:])
+                if along == next_along]
+        faults.extend(ties)
+
+        # Pins that are missing or on another edge are reported above and left out here
+        common = set(names_reference) & set(names_layout)
+        sequence_reference = [name for name in names_reference if name in common]
+        sequence_layout = [name for name in names_layout if name in common]
+        differ = [(index, first, second) for index, (first, second)
+                  in enumerate(zip(sequence_reference, sequence_layout)) if first != second]
+        if differ:
+            shown = "; ".join(f"place {index + 1} {first} in the reference, {second} in the layout"
+                              for index, first, second in differ[:4])
+            faults.append(f"{edge} edge order differs at {len(differ)} places: {shown}")
+
+        counts = f"{len(names_reference)} pins"
+        if len(names_layout) != len(names_reference):
+            counts += f" in the reference, {len(names_layout)} in the layout"
+        if len(common) != len(names_reference) or len(common) != len(names_layout):
+            result = "pins differ"
+        elif ties or differ:
+            result = "order differs"
+        else:
+            result = "order kept"
+        summary.append(f"{edge}: {counts}, {result}")
+
+    for line in summary:
+        print(line)
+    for fault in faults[:50]:
+        print(f"FAIL {fault}")
+    if faults:
+        print(f"pin order check failed: {len(faults)} faults")
+        return 1
+    print("pin order check passed")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(
-        description="Compare the pins and macros of A0 and B0 in chip coordinates.")
+        description="Compare the pins and macros of A0 and B0 in chip coordinates, "
+                    "or the order of the pins along each edge of two outlines.")
     parser.add_argument("a0_def")
     parser.add_argument("b0_def")
-    parser.add_argument("--same", action="store_true",
-                        help="the two layouts are one revision, before and after an ECO: die, pins and macros equal")
+    mode = parser.add_mutually_exclusive_group()
+    mode.add_argument("--same", action="store_true",
+                      help="the two layouts are one revision, before and after an ECO: die, pins and macros equal")
+    mode.add_argument("--order", action="store_true",
+                      help="the first file is the reference and the second a layout in another outline: "
+                           "every pin on the same edge and in the same order along it")
     args = parser.parse_args()
+    if args.order:
+        return compare_order(args.a0_def, args.b0_def)
 
     units, die_a, pins_a, macros_a = read_def(args.a0_def)
     units_b, die_b, pins_b, macros_b = read_def(args.b0_def)
