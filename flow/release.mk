@@ -21,20 +21,24 @@ ECO2_STEPS := eco2-a0 eco2-b0 eco2-views-a0 eco2-views-b0 signoff-a0-fast-eco2 s
   eco2-pin-check-b0 eco2-pin-check eco2-net-check-a0 eco2-net-check-b0 eco2-clock-report-a0 eco2-clock-report-b0 \
   eco2-scan-shift-a0 eco2-scan-shift-b0 eco2-grant-report-a0 eco2-grant-report-b0 eco2-vt-mix eco2-xcheck \
   e5-bench-eco2 e5-bench-eco2-gates eco2-mutant-proof eco2-mutant-proof-planted
-SIGNOFF_STEPS := $(BASE_STEPS) $(ECO1_STEPS) $(FAST_STEPS) $(ECO2_STEPS)
+# release 1.4, the compact derivative (level ifr_s0)
+S0_STEPS := s0-final-s0 s0-views-s0 signoff-s0 s0-fp-check-s0 s0-fp-check-final-s0 s0-pin-check s0-pin-check-planted \
+  s0-clock-report-s0 s0-scan-shift-s0 s0-grant-report-s0 s0-vt-mix s0-equiv
+SIGNOFF_STEPS := $(BASE_STEPS) $(ECO1_STEPS) $(FAST_STEPS) $(ECO2_STEPS) $(S0_STEPS)
 
 # Steps that write a layout or its views. Name a new release's build steps here too, or they run among the
 # checks while a sign-off reads the same layout.
-BUILD_STEPS := final-% views-% eco1-a0 eco1-b0 fast-final-% fast-views-% eco2-a0 eco2-b0 eco2-views-%
-# builds that reach the fast layouts through fast-final-%
-LATE_BUILD_STEPS := eco2-%
+BUILD_STEPS := final-% views-% eco1-a0 eco1-b0 fast-final-% fast-views-% eco2-a0 eco2-b0 eco2-views-% s0-final-% \
+  s0-views-%
+# builds that reach the fast layouts through fast-final-%, or read the fast A0 floorplan
+LATE_BUILD_STEPS := eco2-% s0-%
 
 # DRC DRAWS
 # The DRC deck on two further draws of windows for each level, and the windows judged over these draws and the
 # sign-off run's own.
 DRC_SEEDS := 2 3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-DRC_LEVELS := a0 b0 a0_eco1 b0_eco1 a0_fast b0_fast a0_fast_eco2 b0_fast_eco2
+DRC_LEVELS := a0 b0 a0_eco1 b0_eco1 a0_fast b0_fast a0_fast_eco2 b0_fast_eco2 s0
 
 # level, seed, jobs
 drc_draw = signoff run signoff/ifr_$(1).toml -j $(3) --only drc --seed $(2) --out $(BUILD)/drc/ifr_$(1)_$(2)
@@ -55,6 +59,7 @@ endef
 $(foreach level,a0 b0 a0_eco1 b0_eco1,$(eval $(call drc_draws,$(level),$(BUILD)/ifr_$(level)/final.gds)))
 $(foreach revision,a0 b0,$(eval $(call drc_draws,$(revision)_fast,fast-final-$(revision))))
 $(foreach revision,a0 b0,$(eval $(call drc_draws,$(revision)_fast_eco2,$(BUILD)/eco2/ifr_$(revision)/final.gds)))
+$(eval $(call drc_draws,s0,s0-final-s0))
 
 RELEASE_STEPS := $(SIGNOFF_STEPS) $(addprefix drc-draws-,$(DRC_LEVELS))
 

@@ -111,3 +111,17 @@ ifr_b0_fast_eco2,setup_slack_ns,0.011618
 ifr_b0_fast_eco2,synth_cells,31742
 ifr_b0_fast_eco2,timed_endpoints,38110
 ifr_b0_fast_eco2,wire_length_um,335648
+ifr_s0,bench_restore_cycles,8304
+ifr_s0,cell_area_um2,6074.63
+ifr_s0,core_area_um2,27748.6
+ifr_s0,die_area_um2,27891.1
+ifr_s0,excepted_endpoints,8
+ifr_s0,exceptions,8
+ifr_s0,hold_slack_ns,0.000745
+ifr_s0,max_delays_ns,1.909
+ifr_s0,period_ns,0.909
+ifr_s0,power_mw,76.6048
+ifr_s0,setup_slack_ns,0.012576
+ifr_s0,synth_cells,31742
+ifr_s0,timed_endpoints,38110
+ifr_s0,wire_length_um,338512
