@@ -97,6 +97,7 @@ if {$arrangement eq "columns"} {
       lappend spines [list [expr {$x - $channel}] $last_x]
       set x $last_x
     }
+    set x [snap_up $x]
     lappend placements $inst $x $y $orient
     set row_x($index) $x
     set x [expr {$x + $tag_width}]
