@@ -11,7 +11,9 @@ specification of release 1.1 (Link response check) and its ECO plan were read
 against the requirements before the patch was written, which gave the rows
 marked E. The plan of the fast grade (specification, Fast grade) was read
 against the requirements and the released layouts, which gave the rows marked
-FG.
+FG. The plan of the compact derivative (specification, Compact derivative S0)
+was read against the requirements and the fast layouts, which gave the rows
+marked CD.
 
 .. list-table::
    :header-rows: 1
@@ -493,3 +495,54 @@ FG.
      - release 1.2's layouts rebuilt unchanged (record check of
        ifr_a0_fast and ifr_b0_fast), and the floorplan check of both new
        levels
+   * - CD-1
+     - The stacked arrangement as first planned did not fit the core. At
+       k = 489 the core is 211.03 um wide, but a west band of 15.66 um, the
+       base's columns and spines (100.36 um), a link channel of 16.2 um, both
+       buffers side by side at the north edge (67.58 um) and the 15.08 um
+       east channel that the floorplan script needs come to 214.9 um. The 688
+       north pins need about 70 um of edge at every other M5 track, and only
+       about 26 um of the north edge east of the columns would lie off the
+       buffers.
+     - serious
+     - Both buffers stand in one column east of the table, with a link
+       channel of 25.92 um between the table and the buffers and an east
+       channel of 35.87 um under the mem_rsp\_ and pace\_ pins.
+     - floorplan check on S0, and the placement-stage comparison of the two
+       arrangements in run r14
+   * - CD-2
+     - The plan's core height was wrong. The flow's core rule gives
+       211.03 x 131.49 um at k = 489, not 130.4 um of height. A buffer above
+       a map macro needs 130.8 um, so the row arrangement fits only at
+       k = 489, since the core top is 129.6 um from k = 481 to 488. A south
+       row with channels of 16.2 um is 201.8 um long and leaves 9.2 um, which
+       the 14 um edge rule rejects.
+     - serious
+     - The specification gives the true core. The row arrangement has the
+       map macros flush at both ends, the tag macros back to back in pairs,
+       channels of about 18.5 um and the buffers above the tag pairs, and a
+       smaller k is open only to the stacked arrangement. A stacked column
+       flush south ends 3.3 um under the north core edge, which the edge rule
+       also rejects, so the maps stand flush south and the tags flush north,
+       5.47 um apart.
+     - floorplan check on the floorplans of both arrangements, and the
+       k = 481 trial, in run r14
+   * - CD-3
+     - At the fast grade's spare pitch of 30.24 um the S0 core holds 35
+       squares, at most 455 spares (1.18% of 38,463 logic cells). Half of the
+       core is macro, so a few squares without logic take the share below
+       1%.
+     - minor
+     - Spare squares of 25.92 um, which bound the farthest logic cell at
+       36.7 um.
+     - floorplan check on S0 (611 spares, 1.58% of the final logic cells,
+       farthest logic cell 24.9 um, run r14)
+   * - CD-4
+     - The plan counted a ninth level as 70 minutes of release work. A layout
+       build, one sign-off of 60 to 80 minutes and two DRC draws of 30 to 40
+       minutes add about 35 minutes, which brings the release run to about
+       4 h 50 min at five steps at a time.
+     - minor
+     - The figure is corrected. The run must still end by itself in one
+       session.
+     - the release run of release 1.4 (not yet run)

@@ -1168,3 +1168,322 @@ registers), against 30,707 cells for release 1.0's first synthesis. The macro
 powers are the requirement's, scaled with the clock. The fast grade is
 expected to use more SLVT than release 1.0, and the Vt mix and the power at
 SS are reported for each level.
+
+Compact derivative S0
+---------------------
+
+The CPU's next derivative gives the engine a smaller slot. Release 1.4 lays
+release 1.3's synthesized netlist out unchanged in an outline about 24%
+smaller, as the level ifr_s0. That netlist is the fast grade's sources with
+eco/eco2.patch, 31,752 cells, clocked at 0.909 ns (clk) and 1.818 ns (aclk).
+S0 is one revision without a west strip, because the derivative has no
+predictor strip. Function, registers, ID.version 2, ports and clocks are release 1.3's,
+and the bench of release 1.3 runs on S0 as it does on the release 1.3 levels.
+
+The locked limits are the fast grade's, with a goal of at most 28,000 um2 on
+the die area. All of the fast grade's targets apply to S0:
+
+- setup at SS, and hold at FF and SS, with 30 ps and 8 ps of uncertainty and
+  5% OCV
+- the fast port budgets, with port registers within 30 ps of the mean clock
+  arrival
+- clock slew
+- SLVT at most 35% of cells
+- signals on M1 to M7
+- static IR drop at most 3% per rail with the fast macro powers
+- the restore bound of 8,400 cycles
+
+Outline
+~~~~~~~
+
+The outline is a rectangle 1.6:1 wide. We write W = 0.432k um and
+H = 0.27k um. W is then a whole number of sites (0.054 um) and M5 tracks
+(0.048 um), H a whole number of rows (0.27 um), and the ratio is 1.6:1 for
+any k. k = 489 gives 211.248 x 132.03 um, 27,891.1 um2, and is the largest k
+within the goal, since k = 490 gives 28,005 um2.
+
+The flow's core rule keeps 0.108 um on each side, starts with a row at the
+bottom, and puts the core top on the 2.16 um grid where rows and M4 tracks
+meet. At k = 489 the core is 211.032 x 131.49 um (x from 0.108 to 211.14 um,
+y from 0.27 to 131.76 um), 27,748.6 um2.
+
+A smaller outline is taken only if its placement-stage estimates stay within
+what fast A0 met at the same stage. A stacked way column (tag macro 42 um and
+map macro 84 um tall) needs a core top of at least 128.45 um, and k = 481 is
+the smallest k that gives one (207.792 x 129.87 um, 26,986 um2, core top at
+129.6 um). A trial of the stacked arrangement at k = 481 fell outside fast
+A0's estimates on every figure but the peak pin density:
+
+.. list-table:: Placement-stage estimates of the k = 481 trial (run r14)
+   :header-rows: 1
+
+   * - estimate at placement
+     - S0 at k = 481, stacked
+     - fast A0
+   * - wire density, peak
+     - 61.6%
+     - 56.8%
+   * - pin density, peak
+     - 29.8 pins/um2
+     - 31.1 pins/um2
+   * - pin density, mean
+     - 8.60 pins/um2
+     - 5.56 pins/um2
+   * - global-route overflow
+     - one track on M4, two on M6
+     - none
+   * - grant path slack at SS
+     - +101.3 ps
+     - +103.0 ps
+   * - table read and merge slack at SS
+     - +113.9 ps
+     - +117.7 ps
+
+The smaller outline is therefore not taken, and k = 489 stands. S0 at
+k = 489 is itself above fast A0 on the peak wire density (65.2%) and the mean
+pin density (8.16 pins/um2), as any outline this much smaller must be, and it
+routes with no overflow. The row
+arrangement (below) fits only at k = 489 in any case, because a buffer above
+a map macro needs 130.8 um of core height.
+
+Floorplan
+~~~~~~~~~
+
+The chosen arrangement, called stacked, keeps the base's way columns and
+spines and moves the buffers east of the table. From west to east the core
+holds:
+
+- a west band of 15.66 um for the AXI4-Lite slave, the configuration
+  registers and counters, and the reset synchronizers
+- the four way columns, mirrored in pairs about two spines of 16.2 um as in
+  the base, with a gap of 1.08 um between ways 1 and 2
+- a link channel of 25.92 um (x from 116.08 to 142.02 um), facing the write
+  buffer's pins
+- one column holding both buffers
+- an east channel of 35.87 um for the read buffer's logic, the expander and
+  the prefetch port
+
+.. list-table:: Macro places of the stacked arrangement (lower left corner)
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - x (um)
+     - y (um)
+   * - way 0 tag and map
+     - MY
+     - 15.66
+     - tag 89.76, map 0.288
+   * - way 1 tag and map
+     - R0
+     - 48.6
+     - tag 89.76, map 0.288
+   * - way 2 tag and map
+     - MY
+     - 66.42
+     - tag 89.76, map 0.288
+   * - way 3 tag and map
+     - R0
+     - 99.36
+     - tag 89.76, map 0.288
+   * - write buffer
+     - R0
+     - 142.02
+     - 84.96
+   * - read buffer
+     - MY
+     - 142.02
+     - 36.0
+
+The map macros stand flush with the south core edge and the tag macros flush
+with the north core edge (y 89.76 to 131.76 um), which leaves 5.47 um between
+the tag and the map of each way. With the columns flush south, a tag macro
+would end 3.3 um below the north edge, and the rows there would be too narrow
+for taps. The floorplan check requires a macro edge to be flush with a core
+edge or at least 14 um from it.
+
+The write buffer stands flush north with its pins facing west towards the
+link channel. The read buffer stands under it with its pins facing east
+towards the east channel. Every macro pin edge thus faces the logic that
+reads it. The data flow is the base's. Walk and link pins are on the north
+edge, pf\_ on the east edge beside the expander, AXI4-Lite on the west edge,
+and the commands, clock, resets and test pins on the south edge. Soft
+cell-free bands lie at the foot of each spine as in the base.
+
+The other arrangement, called row, lines the macros up along the south edge.
+From west to east the row holds map 0, a channel, tag 0 and tag 1 back to
+back, a channel, maps 1 and 2, a channel, tags 2 and 3, a channel, and map 3.
+The channels are 18.468 um wide, the end maps stand flush with the west and
+east core edges, and both buffers stand MY and flush north above the tag
+pairs. It was also taken through placement, and make builds it with
+S0_ARRANGEMENT=row in build/s0_row.
+
+.. list-table:: Placement-stage comparison of the arrangements (run r14)
+   :header-rows: 1
+
+   * - estimate at placement
+     - stacked
+     - row
+   * - global-route wire
+     - 411 mm
+     - 448 mm
+   * - M4 usage
+     - 23.8%
+     - 31.3%
+   * - M6 usage
+     - 24.5%
+     - 31.9%
+   * - global-route overflow
+     - none
+     - two tracks each on M2, M4 and M6
+   * - wire density, peak
+     - 65.2%
+     - 57.0%
+   * - farthest logic cell from a spare set
+     - 21.7 um
+     - 45.8 um, over the 36.7 um bound
+   * - worst placed slack at SS
+     - +31.0 ps
+     - +41.3 ps
+
+We chose the stacked arrangement. It needs less wire and less of M4 and M6,
+has no global-route overflow, and keeps the base's spine structure. The row
+arrangement left three of its four way channels almost empty and crowded the
+logic into the band above the row, which put a logic cell 45.8 um from the
+nearest spare set, and it confines all 75 south pins to the channels. It was
+ahead on the worst placed slack and on the peak wire density, and the run
+record lists its path groups.
+
+Utilization
+~~~~~~~~~~~
+
+The floorplan check reports utilization as standard cells, taps, spare cells
+and macros over the core. S0 is at 62.5% placed and 64.0% final (run r14).
+The base's rules of 50%, 53.2% and 56% belong to the base outline and do not
+apply to S0.
+
+Pins
+~~~~
+
+Every port keeps its fast-grade edge and its place in that edge's order, so
+that the chip wires the derivative as it wires the base. North and south pins are
+on M5, east and west pins on M4. The flow reads each edge's order from the
+fast A0 floorplan and places each group over the span of the logic it feeds,
+on every other track and clear of the M5 straps. No north pin stands over a
+macro that is flush with the north edge, because the macro grid's M5 straps
+reach the edge there. A span below therefore gives the first and last pin of
+a group, not a run of pins without gaps.
+
+.. list-table:: Pin spans (run r14)
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - span (um)
+     - over
+   * - walk\_
+     - north
+     - 33.0 to 92.5
+     - spines A and B
+   * - mem_req\_
+     - north
+     - 92.6 to 141.5
+     - spine B and the link channel
+   * - mem_rsp\_, pace\_
+     - north
+     - 175.8 to 210.1
+     - the east channel
+   * - pf\_
+     - east
+     - 50.2 to 59.5
+     - beside the read buffer
+   * - s_axi\_, aclk, aresetn
+     - west
+     - 1.1 to 130.9
+     - the whole west edge
+   * - cmd\_
+     - south
+     - 117.5 to 175.3
+     - the link channel and the buffer column
+   * - clk, rst_n, scan_en, test_mode
+     - south
+     - 90.9 to 91.1
+     - spine B
+   * - scan_in, scan_out
+     - south
+     - one pair for each chain
+     - that chain's share of the core
+
+make s0-pin-check compares each edge's order with the final layout of
+ifr_a0_fast. make s0-pin-check-planted shows the check failing on a copy of
+the S0 layout with walk_l1i_addr[0] and walk_l1i_addr[1] swapped.
+
+Power grid and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the base's layers. M1 and M2 carry the rails, M5 and M7 the
+straps, and M6 straps run across the whole core, the macros included. M8 and
+M9 form the mesh, and the block's supply pins are on M9. Signals use M1 to M7.
+The vertical M5, M7 and M9 straps are pitched at 10.368 um (192 sites, 216 M5
+tracks) instead of the base's 12.096 um, because about the same power flows
+through a core a quarter smaller.
+
+The spare sets are the fast grade's, 13 cells of the same kinds (Fast grade,
+Spare cells). Their squares are 25.92 um, 12 steps of the grid where rows and
+M4 tracks meet, instead of 30.24 um. This keeps a margin on the 1% share in a
+core that is half macro. The farthest logic cell is bound by the square's
+diagonal, 36.7 um, where the fast grade's rule allows 42.8 um.
+
+.. list-table:: Spare cells of S0 (run r14)
+   :header-rows: 1
+
+   * - layout
+     - sets
+     - cells
+     - share of logic cells
+     - farthest logic cell from a set
+   * - placed
+     - 47
+     - 611
+     - 1.79%
+     - 21.7 um
+   * - final
+     - 47
+     - 611
+     - 1.58% of 38,674
+     - 24.9 um
+
+Checks
+~~~~~~
+
+The project's checks run on S0 as on the fast levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+   * - floorplan check with spares and utilization, placed layout
+     - s0-fp-check-s0
+   * - floorplan check with spares and utilization, final layout
+     - s0-fp-check-final-s0
+   * - pin order against fast A0
+     - s0-pin-check
+   * - pin order on a copy with two pins swapped, which must fail
+     - s0-pin-check-planted
+   * - clock report
+     - s0-clock-report-s0
+   * - scan shift simulation through all chains
+     - s0-scan-shift-s0
+   * - Vt mix
+     - s0-vt-mix
+   * - grant report
+     - s0-grant-report-s0
+   * - equivalence of the stitched netlist with release 1.3's RTL
+     - s0-equiv
+   * - DRC draws
+     - drc-draws-s0
+
+The four-state check simulates the RTL, which S0 shares with release 1.3.
+The release 1.3 run of that check (eco2-xcheck) therefore stands for S0.
+Sign-off runs with make signoff-s0, and its figures are in run r14.

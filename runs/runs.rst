@@ -380,6 +380,36 @@ violations where no deck ran. Area is the standard cells' area without fill.
      - not reported (metal-only ECO)
      - 0 (134 of 368 windows over three draws)
      - 6,074
+   * - r14
+     - 3c64687 (flow)
+     - S0, row arrangement, 211.248 um
+     - placement
+     - +41.3
+     - 0
+     -
+     - 6
+     -
+     -
+   * - r14
+     - working tree before c0417e0 (flow)
+     - S0, stacked, attempt 1
+     - global route, stopped
+     - +28.0 (placed)
+     - 0
+     -
+     - 2
+     -
+     -
+   * - r14
+     - c0417e0 (flow)
+     - S0, stacked, attempt 4
+     - sign-off --record, PASS
+     - +12.6
+     - 0
+     - +0.7
+     - 0
+     - 0 (125 of 308 windows over three draws)
+     - 6,075
 
 Records:
 
@@ -411,3 +441,7 @@ Records:
 - r13_netlist_bench_and_proof.rst: the surplus beat bench on the release 1.3
   netlists, and the proof that the surviving mutant of release 1.3 changes
   no register.
+- r14_compact_s0.rst: release 1.4, the compact derivative S0: the outline,
+  two macro arrangements compared at placement, a trial of a smaller
+  outline, the layout attempts, the own checks and one sign-off with
+  --record.
