@@ -4,7 +4,7 @@
 # constraints and settings. Every edge keeps the fast grade's pin order, read
 # from the fast A0 floorplan.
 S0_LAYOUT := FLOW_BUILD=$(S0) FLOW_NETLIST=$(ECO2_NETLIST) FLOW_SDC=$(FAST_SDC) FLOW_GRADE=fast \
-  FUNC_SDC=$(FAST_FUNC_SDC) FLOW_REVISIONS=s0 S0_ARRANGEMENT=$(S0_ARRANGEMENT)
+  FUNC_SDC=$(FAST_FUNC_SDC) FLOW_REVISIONS=s0 S0_ARRANGEMENT=$(S0_ARRANGEMENT) S0_SCALE=$(S0_SCALE)
 
 # The order file is rewritten only when its contents change.
 $(S0_PIN_ORDER): $(FAST_NETLIST) scripts/pin_order.py scripts/pin_check.py FORCE

@@ -1,7 +1,8 @@
 # OUTLINE
 # W = 0.432 k and H = 0.27 k keep the width on whole sites and M5 tracks and
-# the height on whole rows at 1.6:1. k = 489 is the largest within 28,000 um2.
-set outline_scale 489
+# the height on whole rows at 1.6:1. k = 489 is the largest within 28,000 um2;
+# S0_SCALE builds a trial of another k.
+set outline_scale [expr {[info exists ::env(S0_SCALE)] ? $::env(S0_SCALE) : 489}]
 set outline_width [expr {round(432.0 * $outline_scale) / 1000.0}]
 set west_strip 0
 

@@ -9,9 +9,12 @@ PYTHON ?= python3
 
 FLOW_REVISIONS := a0 b0
 # The compact derivative S0 is laid out by a make of its own (flow/s0.mk), in
-# build/s0 for the chosen macro arrangement and build/s0_<arrangement> for another.
+# build/s0 for the chosen macro arrangement and outline, build/s0_<arrangement>
+# for another arrangement and build/s0_k<scale> for a trial of another outline.
 S0_ARRANGEMENT ?= stacked
-S0 := $(or $(BUILD),build)/s0$(if $(filter-out stacked,$(S0_ARRANGEMENT)),_$(S0_ARRANGEMENT))
+S0_SCALE ?= 489
+S0 := $(or $(BUILD),build)/s0$(if $(filter-out stacked,$(S0_ARRANGEMENT)),_$(S0_ARRANGEMENT))$(if \
+  $(filter-out 489,$(S0_SCALE)),_k$(S0_SCALE))
 S0_PIN_ORDER := $(S0)/pin_order.txt
 # A grade other than the 1.0 GHz one (FLOW_GRADE=fast) adds its settings file, flow/<grade>.tcl, which
 # flow/settings.tcl reads last.
@@ -27,7 +30,8 @@ FLOW_BUILD ?= $(or $(BUILD),build)
 flow_dir = $(FLOW_BUILD)/ifr_$(1)
 flow_env = REVISION=$(call flow_upper,$(1)) RESULTS=$(call flow_dir,$(1)) \
   NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)$(if $(FLOW_GRADE), GRADE=$(FLOW_GRADE) FUNC_SDC=$(FUNC_SDC))$(if \
-  $(filter s0,$(1)), PIN_ORDER=$(S0_PIN_ORDER) S0_ARRANGEMENT=$(S0_ARRANGEMENT) VIEW_TARGET=s0-views-s0)
+  $(filter s0,$(1)), PIN_ORDER=$(S0_PIN_ORDER) S0_ARRANGEMENT=$(S0_ARRANGEMENT) S0_SCALE=$(S0_SCALE) \
+  VIEW_TARGET=s0-views-s0)
 flow_upper = $(subst a,A,$(subst b,B,$(subst s,S,$(1))))
 
 # placed DEF of each revision, for the early sign-off run
