@@ -1211,8 +1211,9 @@ A smaller outline is taken only if its placement-stage estimates stay within
 what fast A0 met at the same stage. A stacked way column (tag macro 42 um and
 map macro 84 um tall) needs a core top of at least 128.45 um, and k = 481 is
 the smallest k that gives one (207.792 x 129.87 um, 26,986 um2, core top at
-129.6 um). A trial of the stacked arrangement at k = 481 fell outside fast
-A0's estimates on every figure but the peak pin density:
+129.6 um). A trial of the stacked arrangement at k = 481 (make s0-place-s0
+S0_SCALE=481) fell outside fast A0's estimates on every figure but the peak
+pin density:
 
 .. list-table:: Placement-stage estimates of the k = 481 trial (run r14)
    :header-rows: 1

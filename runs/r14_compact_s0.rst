@@ -10,9 +10,9 @@ are SS setup and FF hold in ps. "Flow" figures are the stage logs' own
 estimates (placement parasitics before the tree, the router's extraction
 after it), and "sign-off" figures are from the sign-off command. Every
 layout here was built by the committed flow (make s0-place-s0,
-make s0-final-s0, S0_ARRANGEMENT=row for the second arrangement), except the
-k = 481 trial, which ran in a copy of the working tree with outline_scale 481
-in flow/s0.tcl.
+make s0-final-s0, S0_ARRANGEMENT=row for the second arrangement and
+S0_SCALE=481 for the trial of a smaller outline, in build/s0_row and
+build/s0_k481).
 
 Arrangements at placement
 -------------------------
@@ -268,8 +268,6 @@ What failed, is thin or went unchecked
   further draws (seeds 2 and 3, 28 and 31 minutes at -j 3) passed with no
   marker, so 125 of the 308 windows have been judged over three draws
   (runs/r14/drc_draws.txt). They ran outside a release run.
-- The k = 481 trial ran in a copy of the working tree, not from a committed
-  setting.
 - The SRAM Liberty is typical-only, so the macro paths, power and IR drop
   carry the same estimates as the earlier releases.
 - No release run of the nine levels was made, so release 1.4 is not signed
