@@ -132,3 +132,28 @@ order, B0's place in the chip, the function and the registers (the ID register
 included), the resets and their lengths in cycles, the memory link's rules and
 the save area, and what software does, the handling of link errors included.
 Scan keeps its eight chains and runs at 100 MHz.
+
+Compact derivative S0
+---------------------
+
+S0 (level ifr_s0) is release 1.3 for the next derivative's smaller slot, in
+an outline of 211.248 x 132.03 um (specification, Compact derivative S0). It
+has one revision and no west strip, so it has no B0-style frame shift. For
+the chip, these change:
+
+- The outline, the macro places and every pin's coordinates. Each port stays
+  on its fast-grade edge and layer, and the ports along each edge come in the
+  same order as on ifr_a0_fast, so the chip's routes to the block keep their
+  order. The LEF in views/ifr_s0 gives the new coordinates.
+- The timing views are S0's own (Liberty for ss, tt and ff in views/ifr_s0).
+  Hold at FF on the AXI4-Lite inputs is +0.7 ps at sign-off (run r14) with
+  the budget's minimum input delay of 0 ps, thinner than the fast levels'
+  +1.5 and +2.1 ps, so the chip's timing of that interface should be read
+  with S0's views.
+- The supply straps are pitched at 10.368 um instead of 12.096 um; the
+  supply pins are still the M9 straps.
+
+These do not change from release 1.3: the clocks (1.1 GHz and 550 MHz), the
+port budgets, the function and the registers (ID version 2), the resets, the
+memory link's rules and the handling of link errors, the macro powers and the
+3% limit on static drop, and the eight scan chains at 100 MHz.
