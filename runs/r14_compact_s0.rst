@@ -254,6 +254,15 @@ netlist with the release 1.3 RTL. The four-state check simulates the RTL,
 which S0 shares with release 1.3, so eco2-xcheck stands for it and was not
 run again here.
 
+CI
+--
+
+CI now also places S0, runs its early sign-off, its floorplan check and the
+pin order check on the placed layouts. .ci/run in a fresh clone of dfe7648
+with an empty HOME (THREADS=3, beside another CI run) passed 30 of 30 steps
+in 4,673 s; the S0 steps took 67, 424, 9 and 11 s in the same run on
+3c64687.
+
 What failed, is thin or went unchecked
 ---------------------------------------
 
