@@ -545,4 +545,6 @@ marked CD.
      - minor
      - The figure is corrected. The run must still end by itself in one
        session.
-     - the release run of release 1.4 (not yet run)
+     - run r15: make release of all nine levels in a fresh clone of
+       bfd13d3 ended by itself after 4 h 44 min (17,016 s), 28 minutes
+       more than release 1.3's eight levels (r12), with every step passed

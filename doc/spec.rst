@@ -1487,4 +1487,5 @@ The project's checks run on S0 as on the fast levels:
 
 The four-state check simulates the RTL, which S0 shares with release 1.3.
 The release 1.3 run of that check (eco2-xcheck) therefore stands for S0.
-Sign-off runs with make signoff-s0, and its figures are in run r14.
+Sign-off runs with make signoff-s0, and its figures are in run r14. The
+release run of all nine levels (run r15) gave the same figures.

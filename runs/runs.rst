@@ -410,6 +410,96 @@ violations where no deck ran. Area is the standard cells' area without fill.
      - 0
      - 0 (125 of 308 windows over three draws)
      - 6,075
+   * - r15
+     - bfd13d3 (v1.4)
+     - A0
+     - sign-off --release, PASS
+     - +10.6
+     - 0
+     - +3.8
+     - 0
+     - 0 (142 of 400 windows over three draws)
+     - 5,852
+   * - r15
+     - bfd13d3 (v1.4)
+     - B0
+     - sign-off --release, PASS
+     - +41.8
+     - 0
+     - +1.9
+     - 0
+     - 0 (137 of 368 windows over three draws)
+     - 5,858
+   * - r15
+     - bfd13d3 (v1.4)
+     - A0, release 1.1 ECO
+     - sign-off --release, PASS
+     - +10.2
+     - 0
+     - +3.8
+     - not reported (incremental)
+     - 0 (142 of 400 windows over three draws)
+     - 5,895
+   * - r15
+     - bfd13d3 (v1.4)
+     - B0, release 1.1 ECO
+     - sign-off --release, PASS
+     - +29.0
+     - 0
+     - +1.9
+     - not reported (incremental)
+     - 0 (137 of 368 windows over three draws)
+     - 5,904
+   * - r15
+     - bfd13d3 (v1.4)
+     - A0, fast grade
+     - sign-off --release, PASS
+     - +22.3
+     - 0
+     - +1.5
+     - 0
+     - 0 (140 of 400 windows over three draws)
+     - 6,081
+   * - r15
+     - bfd13d3 (v1.4)
+     - B0, fast grade
+     - sign-off --release, PASS
+     - +11.6
+     - 0
+     - +2.1
+     - 0
+     - 0 (134 of 368 windows over three draws)
+     - 6,074
+   * - r15
+     - bfd13d3 (v1.4)
+     - A0, release 1.3 ECO
+     - sign-off --release, PASS
+     - +22.4
+     - 0
+     - +1.5
+     - not reported (metal-only ECO)
+     - 0 (140 of 400 windows over three draws)
+     - 6,081
+   * - r15
+     - bfd13d3 (v1.4)
+     - B0, release 1.3 ECO
+     - sign-off --release, PASS
+     - +11.6
+     - 0
+     - +2.1
+     - not reported (metal-only ECO)
+     - 0 (134 of 368 windows over three draws)
+     - 6,074
+   * - r15
+     - bfd13d3 (v1.4)
+     - S0
+     - sign-off --release, PASS
+     - +12.6
+     - 0
+     - +0.7
+     - 0
+     - 0 (125 of 308 windows over three draws)
+     - 6,075
 
 Records:
 
@@ -445,3 +535,5 @@ Records:
   two macro arrangements compared at placement, a trial of a smaller
   outline, the layout attempts, the own checks and one sign-off with
   --record.
+- r15_release_1_4.rst: release 1.4, make release of all nine levels in a
+  fresh clone of bfd13d3, DRC draws included, ended by itself in 4 h 44 min.
