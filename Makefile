@@ -53,6 +53,7 @@ include flow/eco1.mk
 include flow/fast.mk
 include flow/eco2.mk
 include flow/s0.mk
+include flow/lp.mk
 
 # TESTBENCH
 .PHONY: bench
@@ -149,7 +150,9 @@ CI_FAST_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := signoff-ci signoff-ci-eco1 synth vt-mix place-a0 place-b0 equiv equiv-fault signoff-early-a0 signoff-early-b0 \
   fp-check-a0 fp-check-b0 pin-check signoff-ci-fast e5-bench fast-place-a0 fast-place-b0 signoff-early-a0-fast \
   signoff-early-b0-fast fast-fp-check-a0 fast-fp-check-b0 fast-pin-check signoff-ci-eco2 e5-bench-eco2 \
-  eco2-mutant-proof eco2-mutant-proof-planted s0-place-s0 signoff-early-s0 s0-fp-check-s0 s0-pin-check-placed
+  eco2-mutant-proof eco2-mutant-proof-planted s0-place-s0 signoff-early-s0 s0-fp-check-s0 s0-pin-check-placed \
+  lp-bench lp-gate-assertion-planted lp-place-a0 lp-place-b0 signoff-early-a0-lp signoff-early-b0-lp lp-fp-check-a0 \
+  lp-fp-check-b0 pin-check-placed-a0-lp pin-check-placed-b0-lp
 
 .PHONY: ci
 ci:

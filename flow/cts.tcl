@@ -34,6 +34,7 @@ puts [format "scan_en tree: %d nets drive the scan enables, at most %d pins each
 # before the registers. Their clock pins are taken off before the tree and
 # hung on the register tree after it.
 set macro_clocks {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $macro_masters} {
     continue
@@ -42,6 +43,17 @@ foreach inst [$block getInsts] {
   set net [$pin getNet]
   if {$net eq "NULL"} {
     error "macro [$inst getName] has no clock"
+  }
+  if {$macro_clock_gates} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "macro [$inst getName] has no clock gate"
+    }
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    dict set macro_gates [$inst getName] [list [$gate getName] [$net getName]]
+    set net [$gate_clock getNet]
+    $gate_clock disconnect
   }
   dict set macro_clocks [$inst getName] [$net getName]
   $pin disconnect
@@ -85,53 +97,127 @@ set macro_clock_tries 6
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffers {}
-foreach {name clock_net} $macro_clocks {
-  set pin [[$block findInst $name] findITerm clk]
-  set root [tree_root [$block findNet $clock_net]]
-  set clock [clock_port_of $root]
-  set port_net [[$block findBTerm $clock] getNet]
-  set target [expr {[mean_register_arrival $clock $slow] - $macro_clock_lead}]
-  set stage [leaf_stage_delay $port_net $clock $slow]
-  set candidates [tree_net_candidates $pin $root $clock $slow [expr {$target - $stage}] $macro_clock_reach $macro_buffers]
-  if {[llength $candidates] == 0} {
-    set candidates [list [list $root {*}[iterm_center $pin]]]
-  }
-  lassign [lindex $candidates 0] net x y
-  $pin connect $net
-  set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [odb_pin $pin] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name macro_clock -net_name macro_clock]
-  set buffer [sta::sta_to_db_inst $buffer]
-  lappend macro_buffers [$buffer getName]
-  set input [$buffer findITerm A]
-  set best ""
-  foreach candidate [lrange $candidates 0 [expr {$macro_clock_tries - 1}]] {
-    lassign $candidate net net_x net_y
+if {$macro_clock_gates} {
+  # The gate and the buffer stand together, beside the tree net or beside
+  # the macro, and the gate's net is tried where its driver's edge comes
+  # closest to the aim less the stage and the gate.
+  foreach {name clock_net} $macro_clocks {
+    set pin [[$block findInst $name] findITerm clk]
+    lassign [dict get $macro_gates $name] gate_name gated_net
+    set gate [$block findInst $gate_name]
+    set input [$gate findITerm CLK]
+    $pin connect [$block findNet $gated_net]
+    set root [tree_root [$block findNet $clock_net]]
+    set clock [clock_port_of $root]
+    set port_net [[$block findBTerm $clock] getNet]
+    set target [expr {[mean_register_arrival $clock $slow] - $macro_clock_lead}]
+    set stage [leaf_stage_delay $port_net $clock $slow]
+    lassign [iterm_center $pin] pin_x pin_y
+    set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [odb_pin $pin] \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+      -buffer_name macro_clock -net_name macro_clock]
+    set buffer [sta::sta_to_db_inst $buffer]
+    lappend macro_buffers [$buffer getName]
+    set gate_delay $macro_gate_delay
+    set best ""
+    foreach pass {1 2} {
+      set candidates [tree_net_candidates $pin $root $clock $slow [expr {$target - $stage - $gate_delay}] \
+        $macro_clock_reach $macro_buffers]
+      if {[llength $candidates] == 0} {
+        set candidates [list [list $root $pin_x $pin_y]]
+      }
+      foreach candidate [lrange $candidates 0 [expr {$macro_clock_tries - 1}]] {
+        lassign $candidate net net_x net_y
+        if {[$input getNet] ne $net} {
+          if {[$input getNet] ne "NULL"} {
+            $input disconnect
+          }
+          $input connect $net
+        }
+        foreach place [list [list $net_x $net_y] [list $pin_x $pin_y]] {
+          $gate setLocation {*}$place
+          $buffer setLocation {*}$place
+          estimate_parasitics -placement
+          set miss [expr {[clock_arrival [odb_pin $pin] $clock $slow] - $target}]
+          set sharp [expr {[get_property [odb_pin $pin] slew_max] <= $macro_clock_slew}]
+          if {$best eq "" || $sharp > [lindex $best 1] || ($sharp == [lindex $best 1] && abs($miss) < abs([lindex $best 0]))} {
+            set best [list $miss $sharp $net $place]
+          }
+        }
+        if {[lindex $best 1] && abs([lindex $best 0]) <= $macro_clock_tolerance} {
+          break
+        }
+      }
+      if {[lindex $best 1] && abs([lindex $best 0]) <= $macro_clock_tolerance} {
+        break
+      }
+      # The second pass aims with the delay that the best try measured from its tree net to the macro.
+      lassign $best miss sharp net place
+      set driver [net_driver $net]
+      if {$driver eq "" || [set driver_arrival [clock_arrival [odb_pin $driver] $clock $slow]] eq ""} {
+        break
+      }
+      set gate_delay [expr {$target + $miss - $driver_arrival - $stage}]
+    }
+    lassign $best miss sharp net place
     if {[$input getNet] ne $net} {
       $input disconnect
       $input connect $net
     }
-    foreach place [list [list $net_x $net_y] [iterm_center $pin]] {
-      $buffer setLocation {*}$place
-      estimate_parasitics -placement
-      set miss [expr {[clock_arrival [odb_pin $pin] $clock $slow] - $target}]
-      set sharp [expr {[get_property [odb_pin $pin] slew_max] <= $macro_clock_slew}]
-      if {$best eq "" || $sharp > [lindex $best 1] || ($sharp == [lindex $best 1] && abs($miss) < abs([lindex $best 0]))} {
-        set best [list $miss $sharp $net $place]
+    $gate setLocation {*}$place
+    $buffer setLocation {*}$place
+    puts [format "macro %s on %s through %s and %s, %+.1f ps from its aim%s" $name [$net getName] $gate_name \
+      [$buffer getName] $miss [expr {$sharp ? "" : ", slew above $macro_clock_slew ps"}]]
+  }
+} else {
+  foreach {name clock_net} $macro_clocks {
+    set pin [[$block findInst $name] findITerm clk]
+    set root [tree_root [$block findNet $clock_net]]
+    set clock [clock_port_of $root]
+    set port_net [[$block findBTerm $clock] getNet]
+    set target [expr {[mean_register_arrival $clock $slow] - $macro_clock_lead}]
+    set stage [leaf_stage_delay $port_net $clock $slow]
+    set candidates [tree_net_candidates $pin $root $clock $slow [expr {$target - $stage}] $macro_clock_reach $macro_buffers]
+    if {[llength $candidates] == 0} {
+      set candidates [list [list $root {*}[iterm_center $pin]]]
+    }
+    lassign [lindex $candidates 0] net x y
+    $pin connect $net
+    set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [odb_pin $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name macro_clock -net_name macro_clock]
+    set buffer [sta::sta_to_db_inst $buffer]
+    lappend macro_buffers [$buffer getName]
+    set input [$buffer findITerm A]
+    set best ""
+    foreach candidate [lrange $candidates 0 [expr {$macro_clock_tries - 1}]] {
+      lassign $candidate net net_x net_y
+      if {[$input getNet] ne $net} {
+        $input disconnect
+        $input connect $net
+      }
+      foreach place [list [list $net_x $net_y] [iterm_center $pin]] {
+        $buffer setLocation {*}$place
+        estimate_parasitics -placement
+        set miss [expr {[clock_arrival [odb_pin $pin] $clock $slow] - $target}]
+        set sharp [expr {[get_property [odb_pin $pin] slew_max] <= $macro_clock_slew}]
+        if {$best eq "" || $sharp > [lindex $best 1] || ($sharp == [lindex $best 1] && abs($miss) < abs([lindex $best 0]))} {
+          set best [list $miss $sharp $net $place]
+        }
+      }
+      if {[lindex $best 1] && abs([lindex $best 0]) <= $macro_clock_tolerance} {
+        break
       }
     }
-    if {[lindex $best 1] && abs([lindex $best 0]) <= $macro_clock_tolerance} {
-      break
+    lassign $best miss sharp net place
+    if {[$input getNet] ne $net} {
+      $input disconnect
+      $input connect $net
     }
+    $buffer setLocation {*}$place
+    puts [format "macro %s on %s through %s, %+.1f ps from its aim%s" $name [$net getName] [$buffer getName] $miss \
+      [expr {$sharp ? "" : ", slew above $macro_clock_slew ps"}]]
   }
-  lassign $best miss sharp net place
-  if {[$input getNet] ne $net} {
-    $input disconnect
-    $input connect $net
-  }
-  $buffer setLocation {*}$place
-  puts [format "macro %s on %s through %s, %+.1f ps from its aim%s" $name [$net getName] [$buffer getName] $miss \
-    [expr {$sharp ? "" : ", slew above $macro_clock_slew ps"}]]
 }
 estimate_parasitics -placement
 

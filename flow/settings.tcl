@@ -210,3 +210,10 @@ proc save_stage {name} {
 if {$grade ne "base"} {
   source [file join [file dirname [info script]] $grade.tcl]
 }
+
+# STEPPING
+# A stepping of the grade (LP, release 1.5) reads its own settings last.
+set macro_clock_gates 0
+if {[info exists ::env(STEPPING)]} {
+  source [file join [file dirname [info script]] $::env(STEPPING).tcl]
+}

@@ -18,7 +18,9 @@ S0 := $(or $(BUILD),build)/s0$(if $(filter-out stacked,$(S0_ARRANGEMENT)),_$(S0_
 S0_PIN_ORDER := $(S0)/pin_order.txt
 # A grade other than the 1.0 GHz one (FLOW_GRADE=fast) adds its settings file, flow/<grade>.tcl, which
 # flow/settings.tcl reads last.
-FLOW_SETTINGS := flow/settings.tcl$(if $(FLOW_GRADE), flow/$(FLOW_GRADE).tcl flow/spares.tcl)$(if $(filter s0,$(FLOW_REVISIONS)), flow/s0.tcl)
+# A stepping of a grade (FLOW_STEPPING=lp) adds flow/<stepping>.tcl, read after the grade's.
+FLOW_SETTINGS := flow/settings.tcl$(if $(FLOW_GRADE), flow/$(FLOW_GRADE).tcl flow/spares.tcl)$(if $(filter s0,$(FLOW_REVISIONS)), flow/s0.tcl)$(if \
+  $(FLOW_STEPPING), flow/$(FLOW_STEPPING).tcl)
 FUNC_SDC ?= constraints/func.sdc
 flow_script_1_floorplan := flow/floorplan.tcl
 flow_script_2_pdn := flow/pdn.tcl
@@ -31,7 +33,7 @@ flow_dir = $(FLOW_BUILD)/ifr_$(1)
 flow_env = REVISION=$(call flow_upper,$(1)) RESULTS=$(call flow_dir,$(1)) \
   NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)$(if $(FLOW_GRADE), GRADE=$(FLOW_GRADE) FUNC_SDC=$(FUNC_SDC))$(if \
   $(filter s0,$(1)), PIN_ORDER=$(S0_PIN_ORDER) S0_ARRANGEMENT=$(S0_ARRANGEMENT) S0_SCALE=$(S0_SCALE) \
-  VIEW_TARGET=s0-views-s0)
+  VIEW_TARGET=s0-views-s0)$(if $(FLOW_STEPPING), STEPPING=$(FLOW_STEPPING) VIEW_TARGET=$(FLOW_STEPPING)-views-$(1))
 flow_upper = $(subst a,A,$(subst b,B,$(subst s,S,$(1))))
 
 # placed DEF of each revision, for the early sign-off run
