@@ -16,6 +16,7 @@ MACRO_MODELS := $(wildcard macros/*.sv)
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 include tools/tools.mk
+include tools/power.mk
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and settings, and is rewritten only when they change, so a stage
@@ -54,6 +55,7 @@ include flow/fast.mk
 include flow/eco2.mk
 include flow/s0.mk
 include flow/lp.mk
+include flow/power.mk
 
 # TESTBENCH
 .PHONY: bench
