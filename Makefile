@@ -93,6 +93,7 @@ equiv-fault: $(BUILD)/ifr_a0/5_stitch.odb $(NETLIST)
 include tests/xcheck/xcheck.mk
 -include tests/e5/e5.mk
 include tests/formal/formal.mk
+include tests/formal/gates.mk
 
 # SIGN-OFF
 # CI judges the constraints on the placed DEF once the flow gives one (flow/stages.mk sets EARLY_A0 and EARLY_B0),

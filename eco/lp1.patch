@@ -9,7 +9,15 @@ diff -ruN a/rtl/ifr_engine.sv b/rtl/ifr_engine.sv
      .row_valid       (row_valid),
      .row_ready       (row_ready),
      .row_data        (row_data),
-@@ -506,6 +507,7 @@
+@@ -464,6 +465,7 @@
+   ) u_mem_if (
+     .clk             (clk),
+     .rst_n           (core_rst_n),
++    .test_mode       (test_mode),
+     .save_start      (save_start),
+     .save_base       (save_base),
+     .save_done       (save_done),
+@@ -506,6 +508,7 @@
    ) u_rbuf (
      .clk           (clk),
      .rst_n         (core_rst_n),
@@ -17,6 +25,101 @@ diff -ruN a/rtl/ifr_engine.sv b/rtl/ifr_engine.sv
      .resume_start  (resume_start),
      .cancel        (cancel),
      .expand_class  (expand_class),
+diff -ruN a/rtl/ifr_mem_if.sv b/rtl/ifr_mem_if.sv
+--- a/rtl/ifr_mem_if.sv
++++ b/rtl/ifr_mem_if.sv
+@@ -6,6 +6,7 @@
+ ) (
+   input  logic              clk,
+   input  logic              rst_n,
++  input  logic              test_mode,
+ 
+   // SAVE
+   input  logic              save_start,
+@@ -193,14 +194,27 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
+-    if (wbuf_grant) begin
+-      landing_beat <= second_due;
+-    end
++  // The staging register loads only on a landing beat.
++  logic stage_clk;
++
++  ifr_clock_gate u_stage_gate (
++    .clk         (clk),
++    .enable      (landing),
++    .test_enable (test_mode),
++    .gated_clk   (stage_clk)
++  );
++
++  always_ff @(posedge stage_clk) begin
+     if (landing) begin
+       stage_beat <= landing_beat;
+       stage_data <= wbuf_data;
+     end
++  end
++
++  always_ff @(posedge clk) begin
++    if (wbuf_grant) begin
++      landing_beat <= second_due;
++    end
+     for (int c = 0; c < NUM_CLASSES; c++) begin
+       if (save_start) begin
+         write_offset[c] <= stream_base(CLASS_W'(c));
+@@ -483,7 +497,30 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  // Both queue places load only from the port while a read is open, or the
++  // head from the second place. The gates take these flop terms, since the
++  // port's valid arrives too late for a gate.
++  logic fill_enable;
++  logic fill_clk;
++  logic queue1_clk;
++
++  assign fill_enable = queue1_valid || reading;
++
++  ifr_clock_gate u_fill_gate (
++    .clk         (clk),
++    .enable      (fill_enable),
++    .test_enable (test_mode),
++    .gated_clk   (fill_clk)
++  );
++
++  ifr_clock_gate u_queue1_gate (
++    .clk         (clk),
++    .enable      (reading),
++    .test_enable (test_mode),
++    .gated_clk   (queue1_clk)
++  );
++
++  always_ff @(posedge fill_clk) begin
+     if (queue0_from_queue1) begin
+       fill_class <= queue1_class;
+       fill_last <= queue1_last;
+@@ -493,6 +530,9 @@
+       fill_last <= cur_beat;
+       fill_data <= mem_rsp_data;
+     end
++  end
++
++  always_ff @(posedge queue1_clk) begin
+     if (queue1_from_port) begin
+       queue1_class <= cur_class;
+       queue1_last <= cur_beat;
+@@ -770,4 +810,9 @@
+   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                    load_read && req_state == REQ_SECOND |-> next_index < index_t'(CLASS_STRIDE));
+ 
++  // GATE ENABLES
++  // A load that its gate held back would be lost.
++  a_fill_clocked: assert property (@(posedge clk) (queue0_from_queue1 || queue0_from_port) |-> fill_enable);
++  a_queue1_clocked: assert property (@(posedge clk) queue1_from_port |-> reading);
++
+ endmodule
 diff -ruN a/rtl/ifr_rbuf.sv b/rtl/ifr_rbuf.sv
 --- a/rtl/ifr_rbuf.sv
 +++ b/rtl/ifr_rbuf.sv
@@ -48,6 +151,39 @@ diff -ruN a/rtl/ifr_rbuf.sv b/rtl/ifr_rbuf.sv
    );
  
    // OUTPUT QUEUE
+@@ -173,6 +175,23 @@
+       rec_last <= spare_valid ? spare_last : in_last;
+       rec_data <= spare_valid ? spare_data : in_data;
+     end
++  end
++
++  // The second place loads only from a landing read or a passed response
++  // beat, and the gate takes their flops.
++  logic spare_enable;
++  logic spare_clk;
++
++  assign spare_enable = landing || fill_valid;
++
++  ifr_clock_gate u_spare_gate (
++    .clk         (clk),
++    .enable      (spare_enable),
++    .test_enable (test_mode),
++    .gated_clk   (spare_clk)
++  );
++
++  always_ff @(posedge spare_clk) begin
+     if (in_valid && (spare_valid || !head_load)) begin
+       spare_last <= in_last;
+       spare_data <= in_data;
+@@ -180,6 +199,8 @@
+   end
+ 
+   // CHECKS
++  // A load that the second place's gate held back would be lost.
++  a_spare_clocked: assert property (@(posedge clk) in_valid && (spare_valid || !head_load) |-> spare_enable);
+   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid && !head_load |-> !spare_valid);
+   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_go |-> fill_held != HELD_W'(RING_ROWS));
+   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
 diff -ruN a/rtl/ifr_sram_256x128.sv b/rtl/ifr_sram_256x128.sv
 --- a/rtl/ifr_sram_256x128.sv
 +++ b/rtl/ifr_sram_256x128.sv
