@@ -332,8 +332,10 @@ Write buffer
 
 The write buffer is a 64x256 single-port macro used as a FIFO of 32 records.
 The packer writes rows and the link side reads them, one access per cycle.
-When both want the port in one cycle, they take turns row by row. The packer
-waits when the buffer is full. The link side reads a record as two rows and
+When both want the port in one cycle, the side that lost the last such cycle
+wins, so the two take turns row by row however far apart these cycles lie.
+The link side wins the first such cycle after rst_n. The packer waits when
+the buffer is full. The link side reads a record as two rows and
 holds the first until the second has been read, so the two beats of a write
 go out back to back.
 

@@ -518,17 +518,17 @@ was added for it all the same, because no case reached the top of the save
 area, and a copy of the RTL with bit 11 cleared on every class's read then
 failed save_edges (write after the descriptor).
 
-These survivors remain, none of which changes a specified output:
+These survivors remain. The first three are answered under Survivors of
+release 1.0, below, and the others change no specified output.
 
-- rtl/ifr_wbuf.sv, write_turn stuck at 0. The link side then always wins the
-  port. Every record is still written once and in order, and only the timing
-  of the writes changes, which the specification does not bound. In the
-  twelve runs each save ended between 4 cycles later and 40 cycles sooner
-  with it.
-- rtl/ifr_pacer.sv, an allowance of 3 in place of 2. The expander reads only
-  whether the allowance is zero and its upper bit, and spends at most 2.
-- rtl/ifr_table.sv, reset value of clear_set. clear_start always loads 0
-  before clear_busy rises, and the set counter is used only while it is high.
+- rtl/ifr_wbuf.sv, write_turn stuck at 0. The link side then wins every
+  cycle in which both sides want the write buffer's port. This moves the
+  write requests, so the specification now states the turn rule, and the turn
+  bench fails on the mutant.
+- rtl/ifr_pacer.sv, an allowance of 3 in place of 2. Proved to change no
+  output.
+- rtl/ifr_table.sv, bit 7 of the value that clear_set loads, inverted. Proved
+  to change no output.
 - rtl/ifr_clock_gate.sv in the expander's current-record gate, clock
   inverted. The register then loads at the falling edge, and it is read only
   once current_left has changed at the next rising edge.
@@ -804,7 +804,8 @@ In a sign-off run of the design, bench, coverage and mutants checks on the
 release 1.3 design file with the surplus beat bench as its extra bench,
 lines and branches are covered 100% by the design's own bench, and 28 of 30
 mutants (all) and 18 of 20 (control) are caught. Three survivors are those
-of release 1.0 (write_turn, the pacer's allowance, clear_set). The fourth is
+of release 1.0 (write_turn, the pacer's allowance, clear_set), answered under
+Survivors of release 1.0, below. The fourth is
 u_mem_if.reading stuck at 0 in the term of take_ack. take_ack reaches only
 ack_seen and link_mismatch, and link_mismatch gives the read term priority,
 so the mutant can differ from the design only when a beat is taken while the
@@ -931,3 +932,161 @@ The proof does not cover:
 - the write buffer's macro beyond its behavioural model
 - other values of NUM_CLASSES
 - the netlists, which the equivalence check relates to this RTL
+
+Survivors of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's default draw on the release 1.3 sources leaves three mutants
+that release 1.0 already left. We read how its mutants check formed
+each one from mutants/mutants.csv and the mutated netlist of the sign-off run
+of ifr_a0_fast_eco2, since the earlier reasons had been written from the
+names alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change as drawn
+     - answer
+   * - 9, rtl/ifr_wbuf.sv
+     - every read of write_turn gives 0, so row_ready is write_want and not
+       wbuf_read
+     - changes the outputs, caught by the turn bench
+   * - 16, rtl/ifr_pacer.sv
+     - bit 0 of the constant 2'd2 in allow_after inverted, in the candidate
+       for a spend of two lines only
+     - proved to change no output
+   * - 95, rtl/ifr_table.sv
+     - bit 7 of the value that clear_set loads inverted, in every cycle and
+       not only at reset
+     - proved to change no output
+
+The third is not the changed reset value that its old reason described. The
+mutant's counter runs 128, 1, 130, 3 and so on, so in each even cycle k of the
+clear it writes set k + 128, modulo 256. It still writes every set once in 256 cycles, and
+clear_busy falls in the same cycle as in the design.
+
+``make survivor-proofs`` runs the targets below on the release 1.3 copy
+that formal.mk builds. tests/formal/mutant_write_turn.patch and
+tests/formal/mutant_allowance.patch form the first two mutants in copies of
+their own. The proof of the third follows the design and carries the
+mutant's register beside it. Each SymbiYosys task runs as one process and
+stops after SURVIVOR_TIMEOUT seconds (FORMAL_TIMEOUT by default), and a
+time-out, an error or any status but the expected one fails its target.
+
+The pacer's allowance. line_allow goes to the expander, which tests whether
+it is zero and its upper bit, and back into the pacer's spend and stall
+terms. ``make survivor-proof-allowance`` proves in two tasks that the mutant
+changes no output:
+
+- The pacer task runs the design's pacer and the mutant's on the same free
+  inputs (tests/formal/ifr_allowance_pair.sv) and proves by k-induction at
+  depth 1, from the first reset, that the two allowances are equal or 2
+  against 3, that the count pulses are equal and that every other register
+  of the two is equal. It assumes that line_want never reads 3.
+- The expander task compares two copies of the expander in one step from
+  every state (tests/formal/ifr_allowance_expand.sv). Each register becomes
+  an input for its present value and an output for its next one, and each
+  clock gate's pins become ports. One copy takes the allowance as given, and
+  the other reads 3 where it is 2 whenever a free input says so. Every next
+  value, every clock gate enable and every output are equal, and line_want
+  never reads 3, which is the pacer task's assumption.
+
+Together they show that the two engines leave reset equal, that each cycle
+keeps every register equal but the pacer's allowance, which may hold 3
+against 2, and so that no output differs. Both tasks take every input as
+free, and the expander task the expander's state (about 1,900 bits) as well.
+The run took 9 s (run r16).
+
+tests/formal/allow_exact.patch lets the expander take two lines only when
+the allowance is exactly 2, and ``make survivor-proof-allowance-planted``
+then finds a state and input in which the copies differ (5 s).
+
+clear_set. ``make survivor-proof-clear-set`` proves by k-induction at depth
+2 that the mutant changes no output. The model is the engine with control,
+the intake, the coalescer, the table with its ways and the unloader as
+written. The other units, every flip-flop behind a clock gate and the macros'
+outputs are free in every cycle, which covers whatever they do. The checker
+(tests/formal/ifr_clear_check.sv, bound into ifr_engine) carries the
+mutant's clear_set and clear_busy beside the design's. For one set, held in
+a register that keeps its unknown start value and so stands for any of the
+256, it tracks whether each way's tag word is zero in the design, whether it
+is zero in the mutant and whether the two are equal. The proof shows that:
+
+- the mutant's clear_busy and the low seven bits of its clear_set equal the
+  design's
+- every tag read and every map access has the same address in both
+- every tag read of the tracked set finds the two words equal
+
+Four invariants make this inductive. clear_start and clear_busy occur only
+in CLEAR_WAIT. During the clear, the mutant's bit 7 and the sets that each
+design has cleared so far follow from the design's count. No command, walk,
+update or scan is under way in CLEAR_ARM and CLEAR_WAIT. Outside those states
+the words are equal.
+
+The table uses clear_set only for the macro address and the end of the clear,
+and a write leaves a macro's read data as it was (its behavioural model). Only
+clear_set's bit 7 and the tag words can then differ, and neither reaches an
+output. The proof assumes that rst_n is low in the first three cycles, that
+scan_en and test_mode are low, and that both designs start from the same state
+once the internal reset has acted. rst_n is free afterwards, so a reset in
+mid-clear is covered: the words may differ until the next clear has written
+them all, and nothing reads them before it has. The model holds 82 state bits,
+and the run took 2 s.
+
+tests/formal/clear_early.patch lets the control leave CLEAR_WAIT one cycle
+after it starts the clear. ``make survivor-proof-clear-set-planted`` checks 20
+cycles and must see one of the four mutant checks fail. In cycle 15 a save
+with empty walks has started the unload scan while the clear still runs, and
+the mutant's map macros read set 136 where the design's read set 8 (5 s).
+
+write_turn. ``make survivor-miter-write-turn`` runs the write buffer beside
+its mutant on the same inputs for 12 cycles, with the link side asking only
+while a record is held, and must find a counterexample. row_ready and
+wbuf_grant differ in cycle 5, the second cycle after reset in which both
+sides want the port (2 s). The difference reaches the ports, as the turn
+bench shows, so the survivor gets a test instead. The specification states
+the turn rule (Write buffer), and tests/survivors/ifr_write_turn_tb.sv checks
+it.
+
+The turn bench saves one line in each of 240 regions of class 0, 80 records,
+and its memory side holds the first write request until the write buffer
+and the packer are full. It then releases the link ten times, 40 cycles
+apart, for exactly one record each. In a release the link side reads the
+next record's first row, and in the following cycle it wants the second row
+while the packer wants the freed one. That is the release's only such cycle,
+so the next write request is one cycle later when the packer wins, and the
+winner changes from one release to the next. The run fails unless the ten
+delays take two values one cycle apart, alternately. It then lets the save
+complete and checks the descriptor and every record, each of the 240 regions
+exactly once.
+
+.. list-table:: Turn bench, +test=turns
+   :header-rows: 1
+
+   * - sources
+     - delays after the ten releases
+     - result
+   * - release 1.3 (``make survivor-bench-write-turn``)
+     - 3, 4, 3, 4, 3, 4, 3, 4, 3, 4 cycles
+     - BENCH PASS, 2 s
+   * - with mutant 9 (``make survivor-bench-write-turn-planted``)
+     - 3 cycles each
+     - BENCH FAIL, 10 failures, 1 s
+
+The bench drives and reads only the engine's ports, with one run under 3 us
+of simulated time, so it can stand as an extra bench of the fast
+configurations. It also builds and passes in the two-state simulator that
+sign-off uses. It is not yet listed in signoff/. With a copy of the
+ifr_a0_fast_eco2 configuration under build that adds it as a third bench,
+sign-off's design and mutants checks passed (run r16): mutant 9 was caught by
+ifr_write_turn_tb in test=turns, 29 of 30 (all) and 18 of 20 (control). The
+two proved survivors stay survivors there. Sign-off's own proof of a mutant
+cuts the macros out, which leaves the clear's addresses visible, and stops
+after about a minute. An extra bench does not count at a release, where
+the design's own bench alone catches 28 of 30.
+
+The proofs do not cover other values of NUM_CLASSES, the macros beyond their
+behavioural models, or the netlists. The turn bench runs at one footprint and
+at one spacing of the releases, and it does not check which side wins the
+first such cycle after rst_n.

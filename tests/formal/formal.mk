@@ -48,3 +48,5 @@ eco2-mutant-proof-planted: $(FORMAL)/planted/design.json $(FORMAL_FILES)
 	    && grep -q 'failed assertion ifr_surplus_formal.a_no_ack_while_reading' $(FORMAL)/surplus_planted.log \
 	    || { echo "the planted fault was not found"; exit 1; }
 	@echo "PLANTED FAULT FOUND"
+
+include tests/formal/survivors.mk
