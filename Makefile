@@ -155,7 +155,7 @@ CI_STEPS := signoff-ci signoff-ci-eco1 synth vt-mix place-a0 place-b0 equiv equi
   signoff-early-b0-fast fast-fp-check-a0 fast-fp-check-b0 fast-pin-check signoff-ci-eco2 e5-bench-eco2 \
   eco2-mutant-proof eco2-mutant-proof-planted s0-place-s0 signoff-early-s0 s0-fp-check-s0 s0-pin-check-placed \
   lp-bench lp-gate-assertion-planted lp-place-a0 lp-place-b0 signoff-early-a0-lp signoff-early-b0-lp lp-fp-check-a0 \
-  lp-fp-check-b0 pin-check-placed-a0-lp pin-check-placed-b0-lp
+  lp-fp-check-b0 pin-check-placed-a0-lp pin-check-placed-b0-lp lp-gate-proof lp-gate-proof-planted survivor-proofs
 
 .PHONY: ci
 ci:

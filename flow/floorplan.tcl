@@ -3,6 +3,9 @@ source [file join [file dirname [info script]] settings.tcl]
 read_libraries
 read_verilog $netlist
 link_design $top_module
+if {$grant_select_merge} {
+  merge_grant_selects
+}
 
 # OUTLINE
 initialize_floorplan -site $site_name \

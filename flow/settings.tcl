@@ -214,6 +214,7 @@ if {$grade ne "base"} {
 # STEPPING
 # A stepping of the grade (LP, release 1.5) reads its own settings last.
 set macro_clock_gates 0
+set grant_select_merge 0
 if {[info exists ::env(STEPPING)]} {
   source [file join [file dirname [info script]] $::env(STEPPING).tcl]
 }

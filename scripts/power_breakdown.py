@@ -78,7 +78,7 @@ def read_netlist(path, top):
 
 
 # INPUTS
-def read_report(folder):
+def read_report(folder, given_clocks):
     path = folder / "report.json"
     try:
         report = json.loads(path.read_text())
@@ -94,8 +94,11 @@ def read_report(folder):
         raise BreakdownError(f"{path}: no figure {', '.join(missing)}")
     clocks = sorted(key[len("period_"):-len("_ns")] for key in figures
                     if key.startswith("period_") and key.endswith("_ns") and key != "period_ns")
+    # A run of the power check alone gives no clock figures, so its clocks are named.
+    if given_clocks:
+        clocks = sorted(given_clocks.split(","))
     if not clocks:
-        raise BreakdownError(f"{path}: no period_CLOCK_ns figure names a clock")
+        raise BreakdownError(f"{path}: no period_CLOCK_ns figure names a clock, and no --clocks were given")
     return report, figures, clocks
 
 
@@ -299,10 +302,11 @@ def main():
     parser = argparse.ArgumentParser(description="Breaks a sign-off folder's power down by group, unit and macro.")
     parser.add_argument("folder", help="sign-off output folder (report.json, power/, activity/, layout/)")
     parser.add_argument("--config", help="sign-off configuration with the macro powers (default signoff/NAME.toml)")
+    parser.add_argument("--clocks", help="clock ports, comma-separated, for a folder whose report gives no periods")
     args = parser.parse_args()
     folder = Path(args.folder)
 
-    report, figures, clock_ports = read_report(folder)
+    report, figures, clock_ports = read_report(folder, args.clocks)
     rows = read_instances(folder / "power" / "instances.tsv")
     config = Path(args.config or f"signoff/{report.get('name')}.toml")
     macro_mw = read_macro_power(config)

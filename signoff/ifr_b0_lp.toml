@@ -78,6 +78,13 @@ top = "ifr_link_surplus_tb"
 files = ["tests/e5/ifr_link_loss_mem.sv", "tests/e5/ifr_link_surplus_tb.sv"]
 plusargs = ["+test=extra_record", "+test=lost_record", "+test=idle", "+test=command_cycle", "+test=count_edges"]
 
+# The write buffer's turn rule (specification, Write buffer): a long run of
+# contested cycles, far apart, must alternate between the two sides.
+[[extra_bench]]
+top = "ifr_write_turn_tb"
+files = ["tests/survivors/ifr_write_turn_tb.sv"]
+plusargs = ["+test=turns"]
+
 # FAULTS
 # A timing patch keeps the table update's read, compare and write cycles, so
 # a table write one cycle late must fail the bench.
