@@ -58,5 +58,9 @@ empty = sorted(
 if empty:
     sys.exit(f"{len(empty)} cells have no layout: {' '.join(empty[:10])}")
 
-layout.write(out_file)
+# The library and its cells carry no date, so that the same DEF always gives
+# the same bytes.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out_file, save)
 print(f"wrote {out_file}: top {top.name}, {len(used) - 1} cells, macros left empty: {' '.join(MACROS)}")

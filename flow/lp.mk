@@ -82,9 +82,12 @@ lp-%: $(LP_NETLIST) FORCE
 
 # OWN CHECKS
 LP_LEVELS := a0_lp b0_lp
+lp_env = REVISION=$(call flow_upper,$(1)) RESULTS=$(LP)/ifr_$(1) NETLIST=$(LP_NETLIST) FLOW_SDC=$(FAST_SDC) GRADE=fast \
+  FUNC_SDC=$(FAST_FUNC_SDC) STEPPING=lp
 
 define lp_level
-.PHONY: signoff-$(1)-lp pin-check-$(1)-lp pin-check-placed-$(1)-lp lp-equiv-$(1) signoff-early-$(1)-lp
+.PHONY: signoff-$(1)-lp pin-check-$(1)-lp pin-check-placed-$(1)-lp lp-equiv-$(1) signoff-early-$(1)-lp \
+  lp-macro-paths-$(1)
 signoff-$(1)-lp: lp-final-$(1) lp-views-$(1) lp-src
 	signoff run signoff/ifr_$(1)_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifr_$(1)_lp
 
@@ -100,6 +103,18 @@ lp-equiv-$(1): RTL_FILES := $(LP_RTL)
 lp-equiv-$(1): SYNTH_DIR := $(LP)/synth
 lp-equiv-$(1): lp-place-$(1)
 	$$(call equivalence,$(LP)/ifr_$(1)/5_stitch.v,$(LP)/equiv_$(1))
+
+# Macro clock arrivals and the paths around the macros, the gate enables and tag-to-compare included, at
+# placement, after the tree and on the final layout's extraction.
+lp-macro-paths-$(1): lp-views-$(1)
+	for stage in 5_stitch 6_cts final; do \
+	    env PATHS_DB=$(LP)/ifr_$(1)/$$$$stage.odb \
+	    $$$$(test $$$$stage = 5_stitch && echo PATHS_IDEAL=1) \
+	    $$$$(test $$$$stage = final && echo PATHS_SPEF=$(LP)/ifr_$(1)/views/ifr_engine.spef PATHS_SDC=$(FAST_FUNC_SDC)) \
+	    $(call lp_env,$(1)) $$(PNR) -exit -no_init -log $(LP)/ifr_$(1)/macro_paths_$$$$stage.log scripts/macro_paths.tcl \
+	    > /dev/null || exit 1; \
+	    echo "== $$$$stage"; sed -n '/^macro  /,/^macro gates:/p' $(LP)/ifr_$(1)/macro_paths_$$$$stage.log; \
+	done
 
 signoff-early-$(1)-lp: lp-place-$(1)
 	signoff run signoff/ifr_$(1)_lp.toml -j $(SIGNOFF_JOBS) --early $(LP)/ifr_$(1)/5_stitch.def \

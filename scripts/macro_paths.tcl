@@ -1,9 +1,11 @@
 source [file join [file dirname [info script]] .. flow corners.tcl]
 source [file join [file dirname [info script]] .. flow clocks.tcl]
 
-# A stage's database, after the tree, with placement wires or with a SPEF
+# A stage's database with placement wires or with a SPEF. Before the tree
+# (PATHS_IDEAL) the clocks are ideal, as placement times them.
 set layout [expr {[info exists ::env(PATHS_DB)] ? $::env(PATHS_DB) : "$results_dir/6_cts.odb"}]
-open_corner_stage $layout 1 {ss ff} [expr {[info exists ::env(PATHS_SDC)] ? $::env(PATHS_SDC) : $flow_sdc}]
+set ideal [expr {[info exists ::env(PATHS_IDEAL)] && $::env(PATHS_IDEAL)}]
+open_corner_stage $layout [expr {!$ideal}] {ss ff} [expr {[info exists ::env(PATHS_SDC)] ? $::env(PATHS_SDC) : $flow_sdc}]
 if {[info exists ::env(PATHS_SPEF)]} {
   foreach corner {ss ff} {
     read_spef -corner $corner $::env(PATHS_SPEF)
