@@ -13,7 +13,9 @@ marked E. The plan of the fast grade (specification, Fast grade) was read
 against the requirements and the released layouts, which gave the rows marked
 FG. The plan of the compact derivative (specification, Compact derivative S0)
 was read against the requirements and the fast layouts, which gave the rows
-marked CD.
+marked CD. The plan of the LP stepping (specification, Power-recovered
+stepping LP) was read against the requirements and the fast grade's power,
+which gave the rows marked LP.
 
 .. list-table::
    :header-rows: 1
@@ -548,3 +550,61 @@ marked CD.
      - run r15: make release of all nine levels in a fresh clone of
        bfd13d3 ended by itself after 4 h 44 min (17,016 s), 28 minutes
        more than release 1.3's eight levels (r12), with every step passed
+   * - LP-1
+     - The first power goal could be met without gating on the select.
+       Gating by busy phase leaves about 15.5 mW of the 29.6 mW of macro
+       clock power (A0 about 62.4 mW, 82% of release 1.3), while gating each
+       macro on its select leaves about 6.7 mW.
+     - serious
+     - The goal is 75% of release 1.3's power: A0 at most 57.3 mW, B0 at
+       most 57.2 mW, which busy-phase gating misses. The breakdown comes
+       before any change. It measured each tag and map macro selected on
+       34% to 36% of the workload's cycles, not 28%, because the walks come
+       in as 6,983 updates and the unload scan holds every select for its
+       1,805 cycles.
+     - the breakdown of release 1.3 and each fix's gain, and the power goal
+       in sign-off of both LP levels (run r16)
+   * - LP-2
+     - A gate hung where the macro's buffer hangs makes the macro clock about
+       75 ps later, which fails the tag-to-compare path and takes about
+       40 ps of hold from the 1,376 macro input pins at FF.
+     - serious
+     - The gate is hung on the tree net that gives the macro the registers'
+       mean arrival less the lead, with the BUFx12f kept after it, and the
+       two stand together beside the net or the macro.
+     - make lp-macro-paths-a0 (and b0): macro arrivals, tag-to-compare and
+       macro-input hold at placement, after the tree and on the final
+       extraction, and sign-off timing (run r16)
+   * - LP-3
+     - Enables formed a cycle ahead from the compare result or the intake's
+       compares, or from the prefetch grants, would put the gates' checks on
+       the slowest paths, since a gate samples 60 to 90 ps earlier than a
+       flop beside it.
+     - serious
+     - Each macro gate's enable is its select. The register gates take
+       enables from flops that every load implies, and no enable contains a
+       grant or an intake compare.
+     - the clock gating checks at SS in sign-off timing, the assertions at
+       each gate with a planted wrong enable, and the proof of the register
+       gates' enables with its planted failure (run r16)
+   * - LP-4
+     - Post-route leakage recovery would gain almost nothing. At TT and
+       25 C the logic leaks about 0.1 mW, and re-timing a routed layout at
+       thin setup and hold margins risks both.
+     - minor
+     - The step is dropped.
+     - the breakdown: the logic of LP A0 leaks well under 0.1 mW at TT
+       (run r16)
+   * - LP-5
+     - The release run's fallback had no reference hashes and would still
+       sign off every level. Eleven full sign-offs take about 5 h 45 min.
+     - serious
+     - The LP-only steps are switched by the stepping's settings. The
+       release run signs off the LP levels, rebuilds every earlier level and
+       compares its final DEF and GDS with hashes from a fresh-clone build
+       of release 1.4 (flow/v1_4_outputs.sha256, make release-hashes) and its
+       views with the committed ones. A level that differs is signed off in
+       full. GDS files are written without dates, so that the comparison is
+       exact.
+     - the identity check, seen failing on a changed hash, DEF and view
+       (make identity-check-planted), and the release run's wall time

@@ -157,3 +157,31 @@ These do not change from release 1.3: the clocks (1.1 GHz and 550 MHz), the
 port budgets, the function and the registers (ID version 2), the resets, the
 memory link's rules and the handling of link errors, the macro powers and the
 3% limit on static drop, and the eight scan chains at 100 MHz.
+
+Power-recovered stepping LP
+---------------------------
+
+The LP levels (ifr_a0_lp and ifr_b0_lp) are release 1.3 with the macros'
+clocks and four wide registers gated (specification, Power-recovered stepping
+LP), for the fast grade's slots. For the chip, these change:
+
+- The power on the workload falls by about a quarter (figures in the
+  README). An idle engine, after reset with no command, no longer clocks its
+  macros, so its own power falls far more than the workload's.
+- Each LP level has timing views of its own (Liberty for ss, tt and ff in
+  views/ifr_a0_lp and views/ifr_b0_lp). The clock tree inside the block is
+  new, so the chip's timing of the ports should be read with these views.
+- test_mode opens every new gate, as it opens the existing ones, so scan
+  shift and capture are unchanged for the tester.
+
+These do not change from release 1.3: the outline and every pin's
+coordinates, layer and size (the pin check compares each LP level with its
+fast level pin by pin), the clocks (1.1 GHz and 550 MHz), the port budgets,
+the function and the registers (ID version 2), the resets, the memory link's
+rules and the handling of link errors, the macro powers that the limits
+count and the 3% limit on static drop, and the eight scan chains at 100 MHz.
+
+On a real memory a deselected clock edge costs far less than the macro views
+charge (1.345 pJ for every edge), so there the macro gates would save mainly
+the power of their clock branches, and the chip's power model should take
+the memory vendor's figures.

@@ -1491,3 +1491,117 @@ The four-state check simulates the RTL, which S0 shares with release 1.3.
 The release 1.3 run of that check (eco2-xcheck) therefore stands for S0.
 Sign-off runs with make signoff-s0, and its figures are in run r14. The
 release run of all nine levels (run r15) gave the same figures.
+
+Power-recovered stepping LP
+---------------------------
+
+A 128-core chip carries 128 engines, so the fast grade's 76.5 mW (A0) and
+76.2 mW (B0) on the workload weigh on the chip's budget. The stepping LP
+(release 1.5) draws at most 75% of that in the same slots: 57.3 mW on A0 and
+57.2 mW on B0, on the same measurement as every earlier release (the bench's
+workload run at the default corner, with no power window). Function,
+registers, ID.version 2, ports and clocks are release 1.3's. Both revisions
+have it, as the levels ifr_a0_lp and ifr_b0_lp, from one netlist in the fast
+grade's outlines, and every pin lies where ifr_a0_fast and ifr_b0_fast have
+it, so the chip changes nothing.
+
+The netlist is release 1.3's sources (eco/eco1.patch, eco/fast1.patch,
+eco/eco2.patch) with eco/lp1.patch on top, synthesized by the fast grade's
+script for 0.909 ns. The patch changes clocking only. make lp-src writes the
+patched copy and its design file, which differs from release 1.3's only in
+its files, so the locked bench of release 1.3 runs on it unchanged.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Of release 1.3's 76.5 mW on A0, the limits add 37.4 mW of full-rate macro
+power whatever the engine does. The macros' views charge 1.345 pJ on every
+clock edge whether the macro is selected or not, which is 29.6 mW for the
+ten macros on a free-running clock. The logic takes 8.1 mW, of which 4.6 mW
+is flops, mostly their clock pins, and 2.7 mW the clock tree. On the
+workload each tag and map macro is selected on 34% to 36% of the cycles, the
+write buffer on 4.6% and the read buffer on 0.4%. Six 256-bit registers of
+the memory interface and the read buffer take 2.0 mW together and are
+clocked on every cycle, although they load on few. The breakdown is in run
+r16.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each of the ten macros takes its clock through its own integrated clock gate
+(ICGx1) in its wrapper. The gate's enable is the macro's select (ce), so a
+macro is clocked on exactly the edges that select it and no access is lost.
+The select comes from flops through two or three levels of logic and settles
+about 150 ps into the cycle. An assertion at each gate (a_select_clocked)
+checks in every bench run that a select opens the gate on the same edge.
+test_mode opens every gate, as it opens the existing ones, so scan shift and
+capture see free-running macro clocks.
+
+A gated macro keeps rd_out from its last read, as the macro model does with
+the select low. The design reads rd_out only in the cycle after a read, so
+nothing reads the held data.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Register gates go on the wide registers that the power breakdown shows
+clocked on cycles that do not load them. Each enable comes from flops, and
+every cycle that loads the register implies it. No enable contains a
+prefetch grant or the intake's address compares, whose late arrival would
+fail the gate's check.
+
+.. list-table:: Register clock gates of eco/lp1.patch
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable
+   * - u_mem_if.u_stage_gate
+     - stage_data (256), stage_beat
+     - landing, the load itself
+   * - u_mem_if.u_fill_gate
+     - fill_data (256), fill_class, fill_last
+     - queue1_valid or reading
+   * - u_mem_if.u_queue1_gate
+     - queue1_data (256), queue1_class, queue1_last
+     - reading
+   * - u_rbuf.u_spare_gate
+     - spare_data (256), spare_last
+     - landing or fill_valid
+
+An enable that is not the load itself is proved to hold on every load in
+every state (make lp-gate-proof), with every register of the unit cut free,
+and an assertion in the RTL checks the same in every bench run. The two
+other wide registers of the breakdown, mem_req_data and rec_data, load on
+nearly every cycle in which the link or the read buffer is idle, so no
+exact gate with a flop enable would save anything there. The prefetch port's
+grant-steered registers stay ungated (review row LP-3).
+
+Clock tree
+~~~~~~~~~~
+
+Each macro's gate comes off the tree with its macro before the tree is
+built. After it, the gate is hung on the tree net from which the macro still
+sees the registers' mean arrival less the 20 ps lead at SS, with the
+macro's BUFx12f kept after the gate, because the gate cells cannot drive the
+25 fF clock pin at the slew limit. The gate and the buffer stand together,
+beside the tree net or beside the macro, whichever comes closer to the aim
+with a sharp edge. The flow switches this on from the stepping's settings
+(flow/lp.tcl), so no earlier level changes.
+
+Layout
+~~~~~~
+
+The LP levels keep the fast grade's floorplan, grid, spare cells and repair,
+with three changes, each switched on by the stepping's settings after a
+report showed the need:
+
+- A0's spine foot band is 6.48 um tall instead of 2.16 um, after global
+  routing of the first LP layout left one track over on four gcells at the
+  south end of the spine between ways 2 and 3.
+- One grant select of the LP netlist came out of synthesis as an AND2 into an
+  AO21, two levels of logic behind the grant. The flow merges such a pair
+  into one AO22 before placement.
+- The grant hold repair holds the buffers on shared grant segments as well
+  as their nets, and takes out a hold buffer that still drives a shared
+  segment before it runs again.

@@ -1090,3 +1090,53 @@ The proofs do not cover other values of NUM_CLASSES, the macros beyond their
 behavioural models, or the netlists. The turn bench runs at one footprint and
 at one spacing of the releases, and it does not check which side wins the
 first such cycle after rst_n.
+
+Release 1.5
+-----------
+
+The LP stepping changes clocking only, so its verification asks two
+questions: does every gate pass every edge that the ungated design needed,
+and does the locked bench still pass on the new sources and netlists.
+
+Gates
+~~~~~
+
+- Each macro gate's enable is the macro's select itself. The assertion
+  a_select_clocked in each SRAM wrapper checks in every bench run that a
+  select opens the gate on the same edge. ``make lp-gate-assertion-planted``
+  runs the workload on a copy whose write buffer gate takes the write enable
+  in place of the select. The assertion fires at the first read of the
+  buffer and the run fails.
+- The register gates of the memory interface and the read buffer take
+  enables from flops that every load implies. ``make lp-gate-proof`` proves
+  with SymbiYosys, on each unit with every register cut free, that no load
+  finds its gate closed in any state, so the proof does not depend on which
+  states are reachable. The staging register's gate takes its load itself
+  and needs no proof. ``make lp-gate-proof-planted`` narrows the fill
+  queue's and the read buffer's enables
+  (tests/formal/gate_enables_narrow.patch) and finds a counterexample to
+  each. The assertions a_fill_clocked, a_queue1_clocked and a_spare_clocked
+  check the same in every bench run.
+- A gated macro keeps rd_out as the macro model keeps it with the select
+  low, and the design reads rd_out only in the cycle after a read.
+
+Bench and netlists
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3's locked bench runs unchanged on the LP sources at 0.909 ns
+(``make lp-bench``, 12 runs). Both LP configurations run it with release
+1.3's extra benches, the turn bench of the write buffer and the three planted
+faults, and sign-off's gatesim, coverage and mutants checks run it on the LP
+netlists. The stitched netlist of each revision is proved equal to the LP RTL
+(``make lp-equiv-a0 lp-equiv-b0``).
+
+The claim that LP does release 1.3's function rests on these: the macro
+gates' enables are the selects, on which the macro model does nothing else;
+each register gate opens on every load, by proof; the bench, the extra
+benches and the faults pass on the LP sources and netlists; and the gating
+assertions held in every run. It is not proved. The equivalence tool
+compares the macros at their pins, so the LP netlist against release 1.3's
+RTL differs at every macro clock pin on a deselected edge; that run
+(run r16) ended NOT-EQUIVALENT at the write buffer's clock pin, as it must,
+and says nothing about function. The gate-level runs are zero-delay, and a
+real SRAM's behaviour on a deselected edge is outside the model.

@@ -55,6 +55,20 @@ ifr_a0_fast_eco2,setup_slack_ns,0.022369
 ifr_a0_fast_eco2,synth_cells,31742
 ifr_a0_fast_eco2,timed_endpoints,38110
 ifr_a0_fast_eco2,wire_length_um,337663
+ifr_a0_lp,bench_restore_cycles,8304
+ifr_a0_lp,cell_area_um2,6200.79
+ifr_a0_lp,core_area_um2,35958.3
+ifr_a0_lp,die_area_um2,36578.3
+ifr_a0_lp,excepted_endpoints,8
+ifr_a0_lp,exceptions,8
+ifr_a0_lp,hold_slack_ns,0.001661
+ifr_a0_lp,max_delays_ns,1.909
+ifr_a0_lp,period_ns,0.909
+ifr_a0_lp,power_mw,53.704
+ifr_a0_lp,setup_slack_ns,0.022204
+ifr_a0_lp,synth_cells,32350
+ifr_a0_lp,timed_endpoints,38138
+ifr_a0_lp,wire_length_um,333692
 ifr_b0,bench_restore_cycles,8304
 ifr_b0,cell_area_um2,5857.88
 ifr_b0,core_area_um2,34158.8
@@ -111,6 +125,20 @@ ifr_b0_fast_eco2,setup_slack_ns,0.011618
 ifr_b0_fast_eco2,synth_cells,31742
 ifr_b0_fast_eco2,timed_endpoints,38110
 ifr_b0_fast_eco2,wire_length_um,335648
+ifr_b0_lp,bench_restore_cycles,8304
+ifr_b0_lp,cell_area_um2,6104.05
+ifr_b0_lp,core_area_um2,34158.8
+ifr_b0_lp,die_area_um2,34749.4
+ifr_b0_lp,excepted_endpoints,8
+ifr_b0_lp,exceptions,8
+ifr_b0_lp,hold_slack_ns,0.003195
+ifr_b0_lp,max_delays_ns,1.909
+ifr_b0_lp,period_ns,0.909
+ifr_b0_lp,power_mw,53.84
+ifr_b0_lp,setup_slack_ns,0.015773
+ifr_b0_lp,synth_cells,32350
+ifr_b0_lp,timed_endpoints,38138
+ifr_b0_lp,wire_length_um,333812
 ifr_s0,bench_restore_cycles,8304
 ifr_s0,cell_area_um2,6074.63
 ifr_s0,core_area_um2,27748.6
