@@ -500,6 +500,96 @@ violations where no deck ran. Area is the standard cells' area without fill.
      - 0
      - 0 (125 of 308 windows over three draws)
      - 6,075
+   * - r16
+     - working tree before 12bbb9f (flow)
+     - LP A0, macro gates, attempt 1
+     - global route, stopped
+     - +2.3
+     - 0
+     - +2.1
+     - 4
+     - -
+     - -
+   * - r16
+     - 12bbb9f (flow)
+     - LP A0, spine foot 6.48 um
+     - route
+     - +9.7
+     - 0
+     - +2.6
+     - 0
+     - 0 (router)
+     - -
+   * - r16
+     - 12bbb9f (flow)
+     - LP B0, macro gates
+     - route
+     - +3.3
+     - 0
+     - +2.5
+     - 0
+     - 0 (router)
+     - -
+   * - r16
+     - 12bbb9f (flow, copy in build/lp_fix1)
+     - LP A0 and B0, macro gates
+     - power check alone: 55.235 and 54.864 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r16
+     - d1b9c6b (flow)
+     - LP A0, register gates
+     - route, grant report failed
+     - +9.3
+     - 0
+     - +4.6
+     - 0
+     - 0 (router)
+     - -
+   * - r16
+     - d1b9c6b (flow)
+     - LP B0, register gates
+     - route, grant report failed
+     - +3.1
+     - 0
+     - +0.6
+     - 0
+     - 0 (router)
+     - -
+   * - r16
+     - working tree before 08efd04 (flow)
+     - LP A0, grant select merged
+     - global route, stopped
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - r16
+     - 08efd04
+     - LP A0
+     - sign-off --record, PASS
+     - +22.2
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 6,201
+   * - r16
+     - 08efd04
+     - LP B0
+     - sign-off --record, PASS
+     - +15.8
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 6,104
 
 Records:
 
@@ -537,3 +627,9 @@ Records:
   --record.
 - r15_release_1_4.rst: release 1.4, make release of all nine levels in a
   fresh clone of bfd13d3, DRC draws included, ended by itself in 4 h 44 min.
+- r16_lp_stepping.rst: release 1.5, the stepping LP: the power breakdown of
+  release 1.3 (runs/r16/breakdown_1_3.rst), the macro and register gates and
+  each one's gain, the layout attempts, the paths around the macros, and one
+  sign-off of each LP level with --record; the proofs and the bench of the
+  release 1.0 survivors (runs/r16/survivors.rst), and the reference hashes
+  and identity check of the release run (runs/r16/identity.rst).
