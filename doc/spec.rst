@@ -1605,3 +1605,37 @@ report showed the need:
 - The grant hold repair holds the buffers on shared grant segments as well
   as their nets, and takes out a hold buffer that still drives a shared
   segment before it runs again.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+   * - release 1.3's bench on the LP sources at 0.909 ns
+     - lp-bench
+   * - macro gate assertion failing on a planted enable
+     - lp-gate-assertion-planted
+   * - register gate enables proved, and the proof failing on narrowed ones
+     - lp-gate-proof, lp-gate-proof-planted
+   * - floorplan check with spares and utilization, placed and final
+     - lp-fp-check-a0, lp-fp-check-final-a0 (and b0)
+   * - every pin against the fast level, A0 against B0, and a moved pin
+     - pin-check-a0-lp, pin-check-b0-lp, lp-pin-check, lp-pin-check-planted
+   * - clock report, scan shift, grant report
+     - lp-clock-report-a0, lp-scan-shift-a0, lp-grant-report-a0 (and b0)
+   * - macro clocks and the paths around the macros
+     - lp-macro-paths-a0 (and b0)
+   * - Vt mix, four-state check
+     - lp-vt-mix, lp-vt-mix-final, lp-xcheck
+   * - equivalence of the stitched netlist with the LP RTL
+     - lp-equiv-a0 (and b0)
+   * - idle power
+     - idle-power-a0-lp (and b0)
+   * - DRC draws
+     - drc-draws-a0_lp (and b0)
+
+Sign-off runs with make signoff-a0-lp and signoff-b0-lp, and its figures are
+in run r16.
