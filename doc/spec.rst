@@ -1531,9 +1531,10 @@ Macro clock gates
 Each of the ten macros takes its clock through its own integrated clock gate
 (ICGx1) in its wrapper. The gate's enable is the macro's select (ce), so a
 macro is clocked on exactly the edges that select it and no access is lost.
-The select comes from flops through two or three levels of logic and settles
-about 150 ps into the cycle. An assertion at each gate (a_select_clocked)
-checks in every bench run that a select opens the gate on the same edge.
+The select comes from flops through a few levels of logic, and the gates'
+checks at SS keep at least 142 ps of slack on the final layouts (run r16).
+An assertion at each gate (a_select_clocked) checks in every bench run that
+a select opens the gate on the same edge.
 test_mode opens every gate, as it opens the existing ones, so scan shift and
 capture see free-running macro clocks.
 
