@@ -607,4 +607,6 @@ which gave the rows marked LP.
        full. GDS files are written without dates, so that the comparison is
        exact.
      - the identity check, seen failing on a changed hash, DEF and view
-       (make identity-check-planted), and the release run's wall time
+       (make identity-check-planted), and the release run r17, which found
+       all nine earlier levels identical and ended by itself after 1 h 40
+       min

@@ -590,6 +590,26 @@ violations where no deck ran. Area is the standard cells' area without fill.
      - 0
      - 0
      - 6,104
+   * - r17
+     - 5f2e3f7 (v1.5)
+     - LP A0
+     - sign-off --release, PASS
+     - +22.2
+     - 0
+     - +1.7
+     - 0
+     - 0 (144 of 400 windows over three draws)
+     - 6,201
+   * - r17
+     - 5f2e3f7 (v1.5)
+     - LP B0
+     - sign-off --release, PASS
+     - +15.8
+     - 0
+     - +3.2
+     - 0
+     - 0 (136 of 368 windows over three draws)
+     - 6,104
 
 Records:
 
@@ -633,3 +653,6 @@ Records:
   sign-off of each LP level with --record; the proofs and the bench of the
   release 1.0 survivors (runs/r16/survivors.rst), and the reference hashes
   and identity check of the release run (runs/r16/identity.rst).
+- r17_release_1_5.rst: release 1.5, make release of eleven levels in a
+  fresh clone of 5f2e3f7 beside the lock: the nine earlier levels identical
+  to release 1.4, both LP levels signed off, ended by itself in 1 h 40 min.
