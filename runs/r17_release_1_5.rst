@@ -88,3 +88,13 @@ What was not run
 - A full sign-off after a failed identity check.
 - The survivor proofs and the gate proofs are CI steps, not steps of the
   release run.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of b722e2a, with an empty HOME, passed 43 of 43
+steps in 3,383 s. The steps that CI gained for release 1.5 (LP bench and
+planted gate enable, placement, early sign-off, floorplan and pin checks of
+both LP levels, the gate proofs and the survivor proofs) took about 660 s
+of that. The clone had no lock beside it, so CI's lock check had nothing to
+compare, as in every earlier CI run.
