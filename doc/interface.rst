@@ -196,12 +196,17 @@ Rules:
   take yet: a record of the class being expanded while the expander is busy,
   or a later record of a class not yet being expanded. Such a hold can last
   for the rest of a class's expansion. mem_rsp_ready is high for
-  acknowledgements, for the descriptor and for responses that are dropped.
+  acknowledgements, for the descriptor and for responses that are dropped,
+  except in the cycle after the edge that takes a command that cancels a
+  resume, when it can still be low for a held record that has just become one
+  to drop.
 - The memory side of the link is reset by rst_n, and no response to a request
   made before rst_n arrives after it.
-- A read request that is on the link, not yet taken, when a command cancels
-  its resume stays offered unchanged and counts as a read to be dropped. The
-  next resume's first request and a save's first write follow it.
+- A cancel acts from the edge after the one that takes the command. A read
+  request that is on the link, not yet taken, when a command cancels its
+  resume, one loaded at the command's edge included, stays offered unchanged
+  and counts as a read to be dropped. The next resume's first request and a
+  save's first write follow it.
 - Reads and writes are never outstanding together. A save that follows a
   cancelled resume holds its first write until the resume's responses have
   arrived and been dropped.
@@ -265,8 +270,10 @@ Rules:
   free. Within a lane, lines go out in expansion order.
 - A line is sent toward the L1I when its L1I bit was saved, and toward the L2
   when only its L2 bit was. Each saved line is sent once per resume.
-- A cancel leaves a prefetch already offered on its lane until it is granted,
-  and drops every other line of the cancelled resume.
+- A cancel acts from the edge after the one that takes the command. It leaves
+  a prefetch already offered on its lane, one loaded at the command's edge
+  included, until it is granted, and drops every other line of the cancelled
+  resume.
 
 Commands
 --------
@@ -323,11 +330,17 @@ Rules:
   abort then completes in the next cycle.
 - An abort taken while idle completes in the next cycle, so cmd_done is high
   at the edge after the one that took it.
-- After a cancel the engine is idle for commands (cmd_ready high) while the
-  cancelled resume's responses are still arriving and being dropped.
-- A save completes after its last write acknowledgement. A resume completes
-  when its last prefetch has been granted, or, for a save area whose counts
-  are all zero, once the descriptor is in and nothing is held.
+- After a cancel, cmd_busy and STATUS.busy stay high until the cancelled
+  resume's responses have all been dropped and the prefetches that it left on
+  the port have been granted. cmd_ready is high during that time, except while
+  a save runs.
+- A save completes after its last write acknowledgement, the descriptor's:
+  its cmd_done is high at the fourth edge after the edge that takes that
+  acknowledgement. A resume completes once every record within its counts has
+  arrived and been expanded and its last prefetch, if there is one, has been
+  granted. Records whose maps are empty give no prefetch. For a save area
+  whose counts are all zero it completes once the descriptor is in and nothing
+  is held.
 - cmd_done pulses at most once per cycle. Two completions never fall in one
   cycle: the second follows in the next.
 
@@ -343,8 +356,11 @@ Write strobes select the bytes written. An address outside the map (0x50 upward,
 to a read-only register returns OKAY and changes nothing. An access that the
 slave has passed to the clk domain when rst_n arrives still gets its response,
 with undefined read data, and the register then holds either its reset value
-or the written one. The slave takes no new address while
-the clk domain is in reset.
+or the written one. At the first aclk edge after the clk domain's reset has
+taken effect the slave can still take what is offered on its address and
+write data channels. Those accesses are held in the slave, performed after
+the reset and answered. After that edge the slave takes no address until the
+reset ends.
 
 .. list-table::
    :header-rows: 1

@@ -62,7 +62,8 @@ they are expanded, hottest class first. The expander takes each record's
 entries in order and turns every set map bit into a prefetch, two per cycle,
 toward the L1I when the line's L1I bit is set and toward the L2 otherwise.
 The pacer limits the prefetch rate to a token budget. The resume completes
-when the last prefetch has been granted.
+when every record within its counts has been expanded and the last prefetch,
+if there is one, has been granted.
 
 Data formats
 ------------
@@ -325,7 +326,10 @@ complete and not yet copied out. At the end of the scan every class whose
 buffer holds one or two entries is padded with zero entries and written with
 its entry count, lowest class first, and then the descriptor is written with
 the record count of every class, partial records included. A class without
-entries has no records and a count of zero.
+entries has no records and a count of zero. On the link each class's full
+records go in index order, and the order between full records of different
+classes is free. The partial records follow, lowest class first, then the
+descriptor.
 
 Write buffer
 ~~~~~~~~~~~~
@@ -353,10 +357,10 @@ order.
 On a save, record k of class c goes to line base + 1 + 342c + k, the
 descriptor to base. The engine keeps a count of writes without an
 acknowledgement, and the save completes when it reaches zero after the
-descriptor's write. save_done follows the last acknowledgement by two cycles,
-because both link handshakes are registered. Beats are counted by the engine,
-and mem_rsp_last and mem_rsp_write are compared with that count (Link
-response check).
+descriptor's write. The save's cmd_done is high at the fourth edge after the
+edge that takes the descriptor's acknowledgement, because both link
+handshakes are registered. Beats are counted by the engine, and mem_rsp_last
+and mem_rsp_write are compared with that count (Link response check).
 
 On a resume the engine first requests the descriptor, then records 0 to S-1
 of every class in class order, where S = floor(32 / NUM_CLASSES). These make
@@ -373,10 +377,12 @@ waiting for the expander, so a class switch costs no round trip.
 
 mem_rsp_ready is a flop, decided from the identity of the next beat. It is
 always high for acknowledgements, for the descriptor and for responses that
-are dropped. It is low for a record that the read buffer cannot take yet: a
-later record of the class being expanded while the expander is busy, a later
-record of a class that is not yet being expanded, or any kept record that
-finds the buffer's two-beat input queue full. Records requested beyond a
+are dropped, except in the cycle after the edge that takes a command that
+cancels a resume, when it can still be low for a held record that has just
+become one to drop. It is low for a record that the read buffer cannot take
+yet: a later record of the class being expanded while the expander is busy, a
+later record of a class that is not yet being expanded, or any kept record
+that finds the buffer's two-beat input queue full. Records requested beyond a
 class's count (in the first round and among class 0's early requests, before
 the descriptor is known) are dropped on arrival. Once the descriptor's first
 beat is in, no request goes beyond a count: a first-round request beyond one
@@ -429,8 +435,9 @@ edge) with what the count expects:
      - every other beat
      - 1
      - 1
-     - writes_out + rec_out_q - ack_seen is not zero: the writes issued,
-       less the acknowledgements taken before this beat
+     - writes_out + rec_out_q - ack_seen is not zero: the writes whose last
+       beat was taken at an earlier edge, less the acknowledgements taken
+       before this beat
 
 A beat that differs in any of these is a mismatch. A mismatch taken at edge
 n is registered at edge n, and at edge n + 1 it sets the sticky flag
@@ -572,9 +579,10 @@ entry of the staged record. In each cycle it takes up to two lines, lowest
 line index first, from the current entry, and takes the second from the next
 entry when the current one has only one line left. An entry count below three
 ends a record early, and an entry with an empty map is skipped. Lines cross
-entry and record boundaries without an idle cycle, and the first line of a
-record reaches the port three cycles after its last beat is taken when the
-pipeline is empty. The class field of a record is not used.
+entry and record boundaries without an idle cycle. With the pipeline empty,
+the first line of a record is loaded onto the port at the fourth edge after
+the edge that takes the record's last beat on the link. The class field of a
+record is not used.
 
 The prefetch port has two lanes, each with an output register and a queue of
 two staged requests. A lane's request stays on the port until its grant is
@@ -633,20 +641,24 @@ Commands
      - cancels, then starts
      - cancels
 
-cmd_ready is low during the table clear and during a save. A cancel stops new
-reads and prefetches at once, leaves any request already on the prefetch port
-there until it is granted, drops the staged ones, and drops every response of
-the cancelled resume as it arrives. A save that follows a cancel opens the
-walk lanes at once, and its first write waits until the cancelled resume's
-responses have all arrived. A resume that follows a cancel issues its first
-request at once, unless 64 reads are still outstanding, and the responses of
-the cancelled one are told apart by count. A save, a resume and a cancel each
-turn every outstanding read into one to be dropped. A read counts as
-outstanding from the cycle in which it is loaded into the request register,
-so a read still waiting on the link at the cancel is among them, and the next
-request follows it. A cancel and a resume_start also empty every ring of the
-read buffer, both beat queues and the expander. cmd_done pulses when a command completes, with its operation and
-whether it ended a resume by cancelling it.
+cmd_ready is low during the table clear and during a save. A cancel acts
+from the edge after the one that takes the command: at that edge the prefetch
+lanes and the request register still load as if no command had come. From
+the next edge it stops new reads and prefetches, leaves every request on the
+prefetch port there until it is granted, drops the staged ones, and drops
+every response of the cancelled resume as it arrives. A read loaded at the
+command's edge belongs to the cancelled resume, so it is counted and its
+response is dropped. A save that follows a cancel opens the walk lanes at
+once, and its first write waits until the cancelled resume's responses have
+all arrived. A resume that follows a cancel issues its first request at once,
+unless 64 reads are still outstanding, and the responses of the cancelled one
+are told apart by count. A save, a resume and a cancel each turn every
+outstanding read into one to be dropped. A read counts as outstanding from
+the cycle in which it is loaded into the request register, so a read still
+waiting on the link at the cancel is among them, and the next request follows
+it. A cancel and a resume_start also empty every ring of the read buffer,
+both beat queues and the expander. cmd_done pulses when a command completes,
+with its operation and whether it ended a resume by cancelling it.
 
 Restore time
 ------------
@@ -716,8 +728,9 @@ domains through two-flop synchronizers. All other flops reset synchronously.
        ports accept nothing during reset and the clear, and the link sends
        no request then. The response port takes beats from the third edge
        after the rst_n port rises (Link response check), in release 1.0
-       too. The AXI4-Lite slave accepts no new address while the clk domain
-       is in reset.
+       too. The AXI4-Lite slave can still take an access at the first aclk
+       edge after the clk domain's reset has taken effect, and takes none
+       after it until the reset ends (interface specification, AXI4-Lite).
    * - aresetn
      - 4 aclk cycles
      - resets the AXI4-Lite slave. An access already passed to the clk domain
@@ -733,10 +746,12 @@ after its reset has ended, except that cmd_ready rises only after the table
 clear, 256 cycles and a few cycles of pipeline later.
 
 An access that the AXI4-Lite slave has already passed to the clk domain when
-rst_n arrives is held and performed after the reset, on the reset values, and
-its response is returned. After aresetn alone, an access that the clk domain
-has already taken completes there and its response is dropped, and a write
-whose address or data had been taken but not yet passed on is dropped.
+rst_n arrives still gets its response. It is performed either before the
+reset takes effect or after it, so its read data is undefined and a written
+register then holds either its reset value or the written one. After aresetn
+alone, an access that the clk domain has already taken completes there and
+its response is dropped, and a write whose address or data had been taken but
+not yet passed on is dropped.
 
 Clocks and test
 ---------------
